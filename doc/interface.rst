@@ -233,8 +233,9 @@ Offset  Register       Access  Reset        Fields
 0x040   OUTLIER_INDEX  RW      0            eight registers at 0x040 + 4i, bits 15:0
 ======  =============  ======  ===========  ======================================
 
-The registers at 0x020 to 0x05C form the layer configuration. Unused bits
-read as zero and are ignored on writes.
+The registers at 0x020 to 0x02C and 0x040 to 0x05C form the layer
+configuration. Offsets 0x030 to 0x03C are unmapped. Unused bits read as
+zero and are ignored on writes.
 
 The STATUS fields are listed in the following table.
 
@@ -287,15 +288,19 @@ queue is full                                  room, else ``s_param_tready`` fal
 Activation writes and binning reads            reads take precedence; writes use free cycles
 =============================================  ===============================================
 
-An accepted START sets BUSY and CAPTURE at the end of its data phase. The
-core captures the configuration within about ten core and fabric cycles
-and CAPTURE then clears. BUSY clears when the layer ends.
+An accepted START sets BUSY and CAPTURE at the end of its data phase.
+CAPTURE stays set for the whole request and acknowledge exchange with the
+core, about six fabric and six core cycles. BUSY clears when the layer
+ends.
 
 5.2 AHB-Lite transfers
 ----------------------
 
-Reads and writes complete with no wait state and an OKAY response. An
-ERROR response takes two cycles, the first with ``hreadyout`` low. IDLE and
+Reads and writes complete with no wait state and an OKAY response, except
+writes to CTRL. A CTRL write takes one wait state, because its refusal
+depends on ``hwdata``, and an ERROR response to it follows that wait
+state. An ERROR response takes two cycles, the first with ``hreadyout``
+low. IDLE and
 BUSY transfers get a zero-wait OKAY response. ``hburst``, ``hprot`` and
 ``hmastlock`` are ignored, so a burst is a series of single transfers.
 
@@ -315,9 +320,11 @@ Each reset pin is synchronized into its own domain and into the other
 domain. Each synchronizer asserts at once and releases after two clock
 edges, and two more flip-flops of the receiving clock retime its output.
 The logic of a domain and the ports that it gates therefore enter reset at
-the second rising edge of their clock after the pin falls, and leave reset
-at the fourth or fifth rising edge after the pin rises. In test mode the
-pins act directly.
+the second rising edge of their clock after the pin falls (the third when
+the fall meets the first retiming flip-flop's setup window), and leave
+reset at the fourth or fifth rising edge after the pin rises. A transfer
+accepted before the logic enters reset is cleared with the rest of the
+state. In test mode the pins act directly.
 
 Each reset must be held low for at least 20 ns with both clocks running,
 which is eight ``fabric_clk`` cycles. The length covers the copy in the
@@ -364,8 +371,10 @@ to and including the next beat with ``tlast``. A result beat that is
 waiting stays valid and unchanged until it is accepted. If the result
 packet has started and its last beat so far did not carry ``tlast``, one
 more beat of zeros with ``tlast`` follows. A result packet that has not
-started is not sent. The layer then ends with LAYER_ABORTED, and BUSY
-clears. A START is refused until then.
+started is not sent. After an out-of-turn record the layer then ends with
+LAYER_ABORTED and LAYER_END, and BUSY clears. After a fabric reset the
+fabric registers keep their reset values, so no LAYER_END is raised, and
+BUSY reads 1 until the abort has ended. A START is refused until then.
 
 6.4 Memory BIST
 ---------------
@@ -421,7 +430,11 @@ result_data            out  40     result
 =====================  ===  =====  ==================================================
 
 The codes are always two 4-bit codes for each lane. The top unpacks 2-bit
-codes and masks the top bit of 3-bit codes before the tile.
+codes and masks the top bit of 3-bit codes before the tile. A swap cycle
+never carries ``bin_valid``. A table or weight write in the same cycle as
+a swap or a slot-0 step goes to the shadow copy only. ``clear`` keeps the
+tables and weights, and a cut sequence of outlier steps is ignored until
+the next slot 0.
 
 In a swap cycle each lane moves its 16 bins to its drain bank and clears
 them, and the shadow table becomes active. The drain then forms the 64
