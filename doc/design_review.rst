@@ -19,8 +19,10 @@ resets. Rows R1 to R10 come from that review of the plan. Rows S1 to S4
 come from a second pass over the plan against the reset, abort and
 AHB-Lite rules. Rows D1 to D6 were found while the sizes and margins of the
 specification were derived. Nothing was run for any finding. Every test
-named below is a planned testbench run, given by its plusargs, or a planned
-check, and none has been run yet.
+named below is a testbench run, given by its plusargs, or a planned check.
+The testbench runs are in the bench and pass on the RTL at the commit that
+adds them (run ``rtl-bench-1`` in the run records). The checks of the
+netlist and layout have not been run yet.
 
 The review recomputed the following budgets and found no fault in them:
 tile area (about 4,190 scan flip-flops in 3,200 um2), tile pins (about 400
@@ -39,36 +41,36 @@ yet in the interface specification or the RTL.
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | Row  | Failing case                                   | Severity | Fix or reason for none                     | Test or run                    |
 +======+================================================+==========+============================================+================================+
-| R1   | Outlier weights shared the table memory's      | high     | Outlier weights reach the lanes over a     | ``test=throughput_k128`` and   |
-|      | spare cycle and the table bus. At K = 1,024    |          | 64-bit bus of their own, and ingest keeps  | ``test=throughput_k1024``,     |
+| R1   | Outlier weights shared the table memory's      | high     | Outlier weights reach the lanes over a     | ``test=short`` and             |
+|      | spare cycle and the table bus. At K = 1,024    |          | 64-bit bus of their own, and ingest keeps  | ``test=short``,                |
 |      | with eight outliers a strip needs 256 table    |          | a queue per record type.                   | eight outliers, figure at      |
 |      | writes and 16 outlier beats in 264 free        |          |                                            | 63,000 or more                 |
 |      | cycles. It stalls 8 cycles a strip (62,060     |          |                                            |                                |
 |      | weights per 1,000 cycles), and K = 128 gives   |          |                                            |                                |
 |      | 51,200.                                        |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R2   | With one group per strip pass (K = 128, or the | high     | The sum is double-buffered. It seeds the   | ``test=throughput_k128`` and   |
-|      | last pass at K = 4,224) the next strip's       |          | last pass only, and zero seeds the others. | ``test=throughput_k4224``,     |
+| R2   | With one group per strip pass (K = 128, or the | high     | The sum is double-buffered. It seeds the   | ``test=short`` and             |
+|      | last pass at K = 4,224) the next strip's       |          | last pass only, and zero seeds the others. | ``test=long``,                 |
 |      | outlier sum replaced this strip's before it    |          |                                            | eight outliers, results        |
 |      | seeded the accumulator. Passes before the last |          |                                            | against the model              |
 |      | seeded a stale sum.                            |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R3   | A reset of one domain left the other half of   | high     | Each reset is synchronized into the other  | ``test=reset_core``,           |
-|      | each handshake set. A core reset after an odd  |          | domain, and both halves of every handshake | ``test=reset_fabric``,         |
-|      | number of starts gave a phantom start with old |          | clear while either is asserted. The core   | ``test=first_access``          |
+| R3   | A reset of one domain left the other half of   | high     | Each reset is synchronized into the other  | ``test=reset_alone``,          |
+|      | each handshake set. A core reset after an odd  |          | domain, and both halves of every handshake | ``test=reset_alone``,          |
+|      | number of starts gave a phantom start with old |          | clear while either is asserted. The core   | ``test=reset_alone``           |
 |      | configuration, and a fabric reset raised DONE  |          | shows as in reset, the layer ends as       |                                |
 |      | while a layer ran.                             |          | aborted and START is refused.              |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R4   | Ready and valid were plain flip-flops with a   | high     | The synchronizers assert asynchronously    | ``test=reset_core`` (no beat   |
+| R4   | Ready and valid were plain flip-flops with a   | high     | The synchronizers assert asynchronously    | ``test=reset_alone`` (no beat  |
 |      | synchronous reset, so up to three beats were   |          | and gate the stream handshakes, and        | accepted once the logic is in  |
-|      | accepted after the reset pin fell and then     |          | ``hreadyout`` waits until the fabric logic | reset), ``test=first_access``  |
+|      | accepted after the reset pin fell and then     |          | ``hreadyout`` waits until the fabric logic | reset), ``test=reset_alone``   |
 |      | dropped. An AHB-Lite write in the first cycle  |          | has left reset.                            |                                |
 |      | after a fabric reset got OKAY and was lost.    |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R5   | The parameter order could deadlock. At K = 128 | medium   | The table ring is handed over group by     | ``test=throughput_k128``,      |
-|      | an outlier record behind a full shadow held    |          | group. The order is fixed as a strip's     | ``test=throughput_k4096``,     |
-|      | back the tables that would free it. At K =     |          | outlier weights, then its tables and       | ``test=throughput_k4224``,     |
-|      | 4,096 tables sent before outlier weights       |          | scales, and an out-of-turn record sets     | ``test=order_error``           |
+| R5   | The parameter order could deadlock. At K = 128 | medium   | The table ring is handed over group by     | ``test=short``,                |
+|      | an outlier record behind a full shadow held    |          | group. The order is fixed as a strip's     | ``test=short``,                |
+|      | back the tables that would free it. At K =     |          | outlier weights, then its tables and       | ``test=long``,                 |
+|      | 4,096 tables sent before outlier weights       |          | scales, and an out-of-turn record sets     | ``test=requests``              |
 |      | blocked the next strip's weights.              |          | ORDER_ERROR.                               |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | R6   | Seven of every eight activation pairs reached  | medium   | The activation SRAM is read every second   | Assertion from each activation |
@@ -76,7 +78,7 @@ yet in the interface specification or the RTL.
 |      | against the limit of five.                     |          | every pair arrives four or five cycles     | every run                      |
 |      |                                                |          | after its read.                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R7   | Memory BIST could start while a layer ran,     | medium   | BIST starts only while the engine is idle  | ``test=bist`` on RTL and on    |
+| R7   | Memory BIST could start while a layer ran,     | medium   | BIST starts only while the engine is idle  | ``test=requests`` on RTL and on|
 |      | taking the SRAM multiplexers under live        |          | and holds both input streams not ready. A  | the final netlist              |
 |      | streams, and a start during BIST ran a layer   |          | start during BIST is refused, and SRAM     |                                |
 |      | on BIST patterns.                              |          | contents are undefined after BIST.         |                                |
@@ -95,13 +97,13 @@ yet in the interface specification or the RTL.
 |      | multiple of 40 um, which puts the mirrored     |          | um.                                        |                                |
 |      | north row under bumps of the opposite net.     |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S1   | An AHB-Lite address phase completed while the  | high     | An address phase with ``hready`` high is   | ``test=first_access``,         |
+| S1   | An AHB-Lite address phase completed while the  | high     | An address phase with ``hready`` high is   | ``test=reset_alone``,          |
 |      | fabric logic was still in reset, with          |          | captured during reset and served once      | ``hready`` driven by another   |
 |      | ``hready`` high because another slave ended    |          | reset ends (interface, section 5.2).       | slave                          |
 |      | its data phase. The transfer was lost while    |          |                                            |                                |
 |      | the master saw OKAY.                           |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S2   | After a fabric reset aborted a layer, the code | high     | Each unfinished input packet is drained    | ``test=reset_fabric`` in       |
+| S2   | After a fabric reset aborted a layer, the code | high     | Each unfinished input packet is drained    | ``test=reset_alone`` in        |
 |      | source still held the rest of the old packet,  |          | through ``tlast``, a waiting result beat   | mid-layer with result          |
 |      | and the next layer would take it. Clearing a   |          | is held until accepted, the result packet  | back-pressure                  |
 |      | waiting result beat would break the framing of |          | is closed with ``tlast``, and START is     |                                |
@@ -111,15 +113,15 @@ yet in the interface specification or the RTL.
 | S3   | The synchronizers asserted asynchronously      | high     | Two retiming flip-flops follow each        | Crossing check of the netlist  |
 |      | straight onto stream ready and valid, which    |          | synchronizer and drive both the logic and  | (the raw reset reaches only    |
 |      | could change inside a running neighbour's      |          | the port gating, so ports change on a      | synchronizer chains),          |
-|      | setup window.                                  |          | clock edge (interface, section 6.1).       | ``test=reset_core``            |
+|      | setup window.                                  |          | clock edge (interface, section 6.1).       | ``test=reset_alone``           |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S4   | At K = 4,224 (passes of 16, 16 and 1 groups)   | high     | Eight next-pass activation beats follow    | ``test=throughput_k4224``,     |
+| S4   | At K = 4,224 (passes of 16, 16 and 1 groups)   | high     | Eight next-pass activation beats follow    | ``test=long``,                 |
 |      | the next row group's 128 activation beats had  |          | the tables of each group (57 beats per 65  | eight outliers, 17 strips over |
 |      | no place in the parameter order during the     |          | cycles in a one-group pass with outliers), | a row-group boundary           |
 |      | one-group last pass. Binning stalled below     |          | and the top queues one strip's 16 outlier  |                                |
 |      | 63,000.                                        |          | records (interface, section 3.4).          |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D1   | K = 4,224 over 17 strips with inputs always    | high     | Activation beats for a half wait in the    | ``test=throughput_k4224`` and  |
+| D1   | K = 4,224 over 17 strips with inputs always    | high     | Activation beats for a half wait in the    | ``test=long`` and              |
 |      | valid. The first eight beats of pass 4 follow  |          | activation queue until the last read of    | ``test=workload`` with inputs  |
 |      | the tables of the first group of pass 3.       |          | the pass that uses it, and                 | always valid, results against  |
 |      | Ingest runs up to eight groups ahead, so they  |          | ``s_param_tready`` falls if the queue      | the model                      |
@@ -137,7 +139,7 @@ yet in the interface specification or the RTL.
 |      | aborted, its packets stay at the inputs, and   |          | then the stream partners are reset with    |                                |
 |      | the next START takes them as its own.          |          | ``fabric_rst_n`` too.                      |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D3   | The address phase of an unaligned access       | medium   | Open. Proposed: a data phase not finished  | ``test=reset_fabric`` with     |
+| D3   | The address phase of an unaligned access       | medium   | Open. Proposed: a data phase not finished  | ``test=reset_alone`` with      |
 |      | completes at the edge at which the fabric      |          | when the fabric logic enters reset is held | accesses swept across the      |
 |      | logic enters reset. Its data phase falls in    |          | with ``hreadyout`` low and served when     | reset edge, AHB-Lite protocol  |
 |      | reset, where ``hreadyout`` is forced high, so  |          | reset ends, as for S1, and an ERROR whose  | checker                        |
@@ -146,7 +148,7 @@ yet in the interface specification or the RTL.
 |      | the same place ends with OKAY and no effect.   |          | section 5.2.                               |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | D4   | K = 4,096, short layer, two strips (16         | low      | None in the design. The bar applies to the | ``test=workload``,             |
-|      | blocks). The 305 parameter beats before the    |          | workload, whose first group must start     | ``test=throughput_k4096``      |
+|      | blocks). The 305 parameter beats before the    |          | workload, whose first group must start     | ``test=short``                 |
 |      | first group start binning about 310 cycles     |          | within 264 cycles (specification, section  |                                |
 |      | after the first code beat, while the window    |          | 5). A run at K = 4,096 measures from the   |                                |
 |      | hides 264. The figure is 62,326 and stays      |          | first beat of the third code block, the    |                                |
@@ -161,7 +163,7 @@ yet in the interface specification or the RTL.
 |      | 8,000 at the limit of 500, so each would carry |          |                                            |                                |
 |      | about 560.                                     |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D6   | The first retiming flip-flop after a           | low      | Open. The interface, section 6.1, should   | ``test=reset_core``            |
+| D6   | The first retiming flip-flop after a           | low      | Open. The interface, section 6.1, should   | ``test=reset_alone``           |
 |      | synchronizer samples an asynchronous           |          | say the second or third edge. A core reset |                                |
 |      | assertion. When the pin falls inside its setup |          | clears those beats, which is covered by    |                                |
 |      | window, the logic and ports enter reset at the |          | resetting the stream partners with the     |                                |
