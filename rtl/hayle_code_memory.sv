@@ -43,40 +43,43 @@ module hayle_code_memory (
   // ==========================================================================
 
   // The groups and strips still to come are counted down, which keeps the
-  // configuration arithmetic out of the ready path.
+  // configuration arithmetic out of the ready path. The word, slot and
+  // layer ends are kept as flags, so that code_valid reaches the bank
+  // state through two gates.
   logic        write_bank;
   logic [1:0]  write_slot;
   logic [5:0]  write_word;
   logic [9:0]  groups_left;
   logic [15:0] strips_left;
   logic        write_done;
+  logic        word_last;
+  logic        slot_last;
+  logic        final_group;
   logic        write_fire;
   logic [5:0]  last_word;
   logic        group_written;
   logic        layer_written;
   logic        bank_written;
-  logic [1:0]  bank_ready_next;
-  logic        write_bank_next;
-  logic        write_done_next;
+  logic        release_write_bank;
+  logic        release_other_bank;
+  logic        stay_blocked;
+  logic        swap_blocked;
+  logic        code_ready_next;
 
   assign last_word     = (layer_code_bits == 3'd2) ? 6'd31 : 6'd63;
   assign write_fire    = code_valid & code_ready;
-  assign group_written = write_fire & (write_word == last_word);
-  assign layer_written = group_written & (groups_left == 10'd0) & (strips_left == 16'd0);
-  assign bank_written  = group_written & ((write_slot == 2'd3) | layer_written);
+  assign group_written = write_fire & word_last;
+  assign layer_written = group_written & final_group;
+  assign bank_written  = group_written & (slot_last | final_group);
 
-  always_comb begin
-    bank_ready_next = bank_ready;
-    if (code_release) begin
-      bank_ready_next[code_bank] = 1'b0;
-    end
-    if (bank_written) begin
-      bank_ready_next[write_bank] = 1'b1;
-    end
-  end
-
-  assign write_bank_next = write_bank ^ bank_written;
-  assign write_done_next = write_done | layer_written;
+  // ---- ready for the next word
+  // Both outcomes of the bank swap are formed from flops first.
+  assign release_write_bank = code_release & (code_bank == write_bank);
+  assign release_other_bank = code_release & (code_bank != write_bank);
+  assign stay_blocked       = bank_ready[write_bank] & ~release_write_bank;
+  assign swap_blocked       = bank_ready[~write_bank] & ~release_other_bank;
+  assign code_ready_next    = layer_running & ~write_done
+                            & (bank_written ? (~final_group & ~swap_blocked) : ~stay_blocked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,6 +89,9 @@ module hayle_code_memory (
       groups_left <= '0;
       strips_left <= '0;
       write_done  <= 1'b0;
+      word_last   <= 1'b0;
+      slot_last   <= 1'b0;
+      final_group <= 1'b1;
       bank_ready  <= '0;
       code_ready  <= 1'b0;
     end else if (layer_start) begin
@@ -95,24 +101,38 @@ module hayle_code_memory (
       groups_left <= layer_groups - 10'd1;
       strips_left <= layer_strips - 16'd1;
       write_done  <= 1'b0;
+      word_last   <= 1'b0;
+      slot_last   <= 1'b0;
+      final_group <= (layer_groups == 10'd1) & (layer_strips == 16'd1);
       bank_ready  <= '0;
       code_ready  <= 1'b0;
     end else begin
-      bank_ready <= bank_ready_next;
-      write_bank <= write_bank_next;
-      write_done <= write_done_next;
-      code_ready <= layer_running & ~write_done_next & ~bank_ready_next[write_bank_next];
+      code_ready <= code_ready_next;
+      if (code_release) begin
+        bank_ready[code_bank] <= 1'b0;
+      end
+      if (bank_written) begin
+        bank_ready[write_bank] <= 1'b1;
+        write_bank             <= ~write_bank;
+      end
+      if (layer_written) begin
+        write_done <= 1'b1;
+      end
       if (write_fire) begin
         write_word <= write_word + 6'd1;
+        word_last  <= ~word_last & (write_word == last_word - 6'd1);
       end
       if (group_written) begin
         write_word <= '0;
         write_slot <= bank_written ? 2'd0 : write_slot + 2'd1;
+        slot_last  <= ~bank_written & (write_slot == 2'd2);
         if (groups_left == 10'd0) begin
           groups_left <= layer_groups - 10'd1;
           strips_left <= strips_left - 16'd1;
+          final_group <= (layer_groups == 10'd1) & (strips_left == 16'd1);
         end else begin
           groups_left <= groups_left - 10'd1;
+          final_group <= (groups_left == 10'd1) & (strips_left == 16'd0);
         end
       end
     end
@@ -239,6 +259,11 @@ module hayle_code_memory (
       if (code_read && write_fire) begin
         assert (code_bank != write_bank);
       end
+      if (layer_running) begin
+        assert (word_last == (write_word == last_word));
+      end
+      assert (slot_last == (write_slot == 2'd3));
+      assert (final_group == ((groups_left == 10'd0) && (strips_left == 16'd0)));
     end
   end
 

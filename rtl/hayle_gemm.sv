@@ -46,8 +46,8 @@ module hayle_gemm (
   // test
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [95:0]  scan_in,
-  output logic [95:0]  scan_out
+  input  logic [115:0] scan_in,
+  output logic [115:0] scan_out
 );
 
   // ==========================================================================
@@ -577,9 +577,9 @@ module hayle_gemm (
   logic [7:0][1:0]  tile_result_lane;
   logic [7:0][39:0] tile_result_data;
 
-  // Tile t owns chains 10t to 10t+9. Chains 80 to 95 belong to the top level
+  // Tile t owns chains 10t to 10t+9. Chains 80 to 115 belong to the top level
   // and are stitched at scan insertion.
-  assign scan_out[95:80] = '0;
+  assign scan_out[115:80] = '0;
 
   hayle_tile u_tile_0 (
     .clk                  (core_clk),

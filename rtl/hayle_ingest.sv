@@ -230,7 +230,8 @@ module hayle_ingest
   // ==========================================================================
 
   hayle_skid_buffer #(
-    .WIDTH (130)
+    .WIDTH      (130),
+    .LEAD_WIDTH (2)
   ) u_param_skid (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -23,7 +23,7 @@ package hayle_pkg;
 
   // ---- scan chains
   localparam int TILE_SCAN_CHAINS  = 10;
-  localparam int TOP_SCAN_CHAINS   = 16;
+  localparam int TOP_SCAN_CHAINS   = 36;
   localparam int SCAN_PORTS        = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // ---- parameter stream record types (s_param_tuser)

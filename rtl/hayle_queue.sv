@@ -71,7 +71,11 @@ module hayle_queue #(
       write_index <= '0;
       read_index  <= '0;
     end else begin
-      count <= count + (INDEX_WIDTH+1)'(push) - (INDEX_WIDTH+1)'(pop);
+      if (push & ~pop) begin
+        count <= count + 1'b1;
+      end else if (pop & ~push) begin
+        count <= count - 1'b1;
+      end
       if (push) begin
         write_index <= write_index + 1'b1;
       end

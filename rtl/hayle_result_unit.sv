@@ -58,6 +58,7 @@ module hayle_result_unit
   logic [1:0]   arrive_lane;
   logic [2:0]   buffer_full;
   logic [79:0]  buffer_data [STRIP_BUFFERS];
+  logic [79:0]  buffer_pair;
 
   logic [1:0]   claimed;
   logic [1:0]   unarrived;
@@ -72,13 +73,28 @@ module hayle_result_unit
   logic [5:0]   pass_left;
   logic         first_pass;
   logic [3:0]   strip_index;
+  logic         strip_last;
+  logic         pass_last;
+  logic         later_none;
+  logic         later_many;
+  logic [15:0]  next_strip_left;
+  logic [3:0]   next_row_strips_less;
+  logic [15:0]  next_later_strips;
+  logic [5:0]   next_pass_left;
+  logic         next_first_pass;
+  logic [3:0]   next_strip_index;
+  logic         next_strip_last;
+  logic         next_pass_last;
+  logic         next_later_none;
   logic [1:0]   process_buffer;
   logic [3:0]   process_pair;
   logic         operation_read;
   logic         operation_write;
   logic         operation_emit;
   logic         final_pass;
+  logic         issue_open;
   logic         issue;
+  logic         pass_end;
 
   logic         stage1_valid;
   logic         stage1_read;
@@ -139,11 +155,13 @@ module hayle_result_unit
 
   always_ff @(posedge config_clock) begin
     if (!rst_n) begin
-      groups <= 10'd1;
-      strips <= 16'd1;
+      groups     <= 10'd1;
+      strips     <= 16'd1;
+      long_layer <= 1'b0;
     end else begin
-      groups <= layer_groups;
-      strips <= layer_strips;
+      groups     <= layer_groups;
+      strips     <= layer_strips;
+      long_layer <= (layer_groups[9:6] != 4'd0) | (layer_groups[5] & (layer_groups[4:0] != 5'd0));
     end
   end
 
@@ -187,7 +205,8 @@ module hayle_result_unit
       .write      (arrive & (arrive_buffer == 2'(b))),
       .write_lane (result_lane[1:0]),
       .write_data (result_data),
-      .read_pair  (stage2_pair),
+      .read       (issue & (process_buffer == 2'(b))),
+      .read_pair  (process_pair),
       .read_data  (buffer_data[b])
     );
   end
@@ -245,18 +264,60 @@ module hayle_result_unit
   // Short layers emit every strip pass. Long layers write partials in the
   // first pass, add and write back in the middle passes, and add and emit
   // in the last pass.
-  assign long_layer      = (groups[9:6] != 4'd0) | (groups[5] & (groups[4:0] != 5'd0));
   assign passes_less     = groups[9:4] - {5'd0, groups[3:0] == 4'd0};
   assign operation_read  = long_layer & ~first_pass;
-  assign operation_write = long_layer & (pass_left != 6'd0);
-  assign operation_emit  = ~long_layer | (pass_left == 6'd0);
-  assign final_pass      = (strip_left == 16'd0) & (pass_left == 6'd0) & (later_strips == 16'd0);
+  assign operation_write = long_layer & ~pass_last;
+  assign operation_emit  = ~long_layer | pass_last;
+  assign final_pass      = strip_last & pass_last & later_none;
 
   // A read is held back when a write takes the memory in the same cycle.
-  assign issue = running & ~aborting & ~abort
-               & (unissued != 2'd0)
-               & ~(operation_read & stage3_valid & stage3_write)
-               & ~(operation_emit & (emit_pending == 3'(BEAT_QUEUE)));
+  assign issue_open = running & ~aborting
+                    & (unissued != 2'd0)
+                    & ~(operation_read & stage3_valid & stage3_write)
+                    & ~(operation_emit & (emit_pending == 3'(BEAT_QUEUE)));
+  assign issue      = issue_open & ~abort;
+  assign pass_end   = issue_open & (process_pair == 4'd15);
+
+  // ---- position after a strip pass
+  // The zero tests of the counters are kept as flags, so that the issue
+  // only enables a position that is formed from flops. The position
+  // ignores abort, because an aborted layer is set up again from its
+  // start, and the late abort input then stays out of these counters.
+  assign later_many = (later_strips > 16'd16);
+
+  always_comb begin
+    next_strip_left      = strip_left;
+    next_row_strips_less = row_strips_less;
+    next_later_strips    = later_strips;
+    next_pass_left       = pass_left;
+    next_first_pass      = first_pass;
+    next_strip_index     = strip_index;
+    next_strip_last      = strip_last;
+    next_pass_last       = pass_last;
+    next_later_none      = later_none;
+    if (!strip_last) begin
+      next_strip_left  = strip_left - 16'd1;
+      next_strip_index = strip_index + 4'd1;
+      next_strip_last  = (strip_left == 16'd1);
+    end else if (!pass_last) begin
+      next_pass_left   = pass_left - 6'd1;
+      next_first_pass  = 1'b0;
+      next_strip_left  = {12'd0, row_strips_less};
+      next_strip_index = 4'd0;
+      next_strip_last  = (row_strips_less == 4'd0);
+      next_pass_last   = (pass_left == 6'd1);
+    end else if (!later_none) begin
+      next_strip_left      = later_many ? 16'd15 : later_strips - 16'd1;
+      next_row_strips_less = later_many ? 4'd15 : later_strips[3:0] - 4'd1;
+      next_later_strips    = later_many ? later_strips - 16'd16 : 16'd0;
+      next_pass_left       = passes_less;
+      next_first_pass      = 1'b1;
+      next_strip_index     = 4'd0;
+      next_strip_last      = (later_strips == 16'd1);
+      next_pass_last       = (passes_less == 6'd0);
+      next_later_none      = ~later_many;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,47 +327,53 @@ module hayle_result_unit
       pass_left       <= 6'd0;
       first_pass      <= 1'b1;
       strip_index     <= 4'd0;
-      process_buffer  <= 2'd0;
-      process_pair    <= 4'd0;
+      strip_last      <= 1'b1;
+      pass_last       <= 1'b1;
+      later_none      <= 1'b1;
     end else if (starting) begin
-      first_pass     <= 1'b1;
-      strip_index    <= 4'd0;
-      process_buffer <= 2'd0;
-      process_pair   <= 4'd0;
+      first_pass  <= 1'b1;
+      strip_index <= 4'd0;
+      strip_last  <= (strips == 16'd1);
       if (long_layer) begin
         strip_left      <= (strips > 16'd16) ? 16'd15 : strips - 16'd1;
         row_strips_less <= (strips > 16'd16) ? 4'd15 : strips[3:0] - 4'd1;
         later_strips    <= (strips > 16'd16) ? strips - 16'd16 : 16'd0;
         pass_left       <= passes_less;
+        pass_last       <= (passes_less == 6'd0);
+        later_none      <= (strips <= 16'd16);
       end else begin
         strip_left      <= strips - 16'd1;
         row_strips_less <= 4'd0;
         later_strips    <= 16'd0;
         pass_left       <= 6'd0;
+        pass_last       <= 1'b1;
+        later_none      <= 1'b1;
       end
-    end else if (clear) begin
+    end else if (pass_end) begin
+      strip_left      <= next_strip_left;
+      row_strips_less <= next_row_strips_less;
+      later_strips    <= next_later_strips;
+      pass_left       <= next_pass_left;
+      first_pass      <= next_first_pass;
+      strip_index     <= next_strip_index;
+      strip_last      <= next_strip_last;
+      pass_last       <= next_pass_last;
+      later_none      <= next_later_none;
+    end
+  end
+
+  // ---- pair and buffer being issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      process_buffer <= 2'd0;
+      process_pair   <= 4'd0;
+    end else if (starting | clear) begin
       process_buffer <= 2'd0;
       process_pair   <= 4'd0;
     end else if (issue) begin
       process_pair <= process_pair + 4'd1;
       if (process_pair == 4'd15) begin
         process_buffer <= (process_buffer == 2'(STRIP_BUFFERS - 1)) ? 2'd0 : process_buffer + 2'd1;
-        if (strip_left != 16'd0) begin
-          strip_left  <= strip_left - 16'd1;
-          strip_index <= strip_index + 4'd1;
-        end else if (pass_left != 6'd0) begin
-          pass_left   <= pass_left - 6'd1;
-          first_pass  <= 1'b0;
-          strip_left  <= {12'd0, row_strips_less};
-          strip_index <= 4'd0;
-        end else if (later_strips != 16'd0) begin
-          strip_left      <= (later_strips > 16'd16) ? 16'd15 : later_strips - 16'd1;
-          row_strips_less <= (later_strips > 16'd16) ? 4'd15 : later_strips[3:0] - 4'd1;
-          later_strips    <= (later_strips > 16'd16) ? later_strips - 16'd16 : 16'd0;
-          pass_left       <= passes_less;
-          first_pass      <= 1'b1;
-          strip_index     <= 4'd0;
-        end
       end
     end
   end
@@ -361,6 +428,15 @@ module hayle_result_unit
   end
 
   // ---- partial and buffer pair
+  // Each buffer registers its selected pair one stage after the issue and
+  // holds zero otherwise, so the buffers are merged with a plain OR here.
+  always_comb begin
+    buffer_pair = '0;
+    for (int b = 0; b < STRIP_BUFFERS; b++) begin
+      buffer_pair = buffer_pair | buffer_data[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial        <= '0;
@@ -378,7 +454,7 @@ module hayle_result_unit
       stage3_address <= stage2_address;
       if (stage2_valid) begin
         partial <= stage2_read ? memory_read_data : 80'd0;
-        pair    <= buffer_data[stage2_buffer];
+        pair    <= buffer_pair;
       end
     end
   end
@@ -537,7 +613,8 @@ module hayle_result_unit
 
   // ---- checks
   // Results come only for claimed strip passes, into a free buffer, with
-  // all eight tiles in step and lanes in order.
+  // all eight tiles in step and lanes in order. Only the buffer being
+  // read may show a pair, and the counter flags follow their counters.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!result_claim || result_credit);
@@ -547,6 +624,13 @@ module hayle_result_unit
       assert (result_valid == 8'd0 || result_valid == 8'hff);
       assert (!(stage4_valid && stage4_emit) || beat_room);
       assert (!arrive || result_lane == {8{result_lane[1:0]}});
+      for (int b = 0; b < STRIP_BUFFERS; b++) begin
+        assert (!stage2_valid || stage2_buffer == 2'(b) || buffer_data[b] == '0);
+      end
+      assert (strip_last == (strip_left == 16'd0));
+      assert (pass_last == (pass_left == 6'd0));
+      assert (later_none == (later_strips == 16'd0));
+      assert (!(layer_start && running));
     end
   end
 

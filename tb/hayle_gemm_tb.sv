@@ -131,7 +131,7 @@ module hayle_gemm_tb;
   logic [31:0]  hrdata;
   logic         irq;
 
-  logic [95:0]  scan_out;
+  logic [115:0] scan_out;
 
   hayle_gemm dut (
     .core_clk       (core_clk),
@@ -167,7 +167,7 @@ module hayle_gemm_tb;
     .irq            (irq),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (96'd0),
+    .scan_in        (116'd0),
     .scan_out       (scan_out)
   );
 
