@@ -155,19 +155,19 @@ yet in the interface specification or the RTL.
 |      | below 63,000 in any run under 20,000 cycles,   |          | first paced by binning.                    |                                |
 |      | although nothing stalls.                       |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D5   | The top holds about 9,000 flip-flops by        | medium   | Open. The top chain count is set at the    | Scan check in CI, scan shift   |
-|      | estimate (outlier queue 2,048, result buffer   |          | first synthesis to the flip-flop count     | simulation through every chain |
-|      | 1,280, spine taps about 1,900, SRAM read holds |          | divided by 450, rounded up. More than 16   |                                |
-|      | 896, stream buffers about 900, scale buffer    |          | chains widen ``scan_in`` and ``scan_out``  |                                |
-|      | 768). Its 16 chains hold 7,200 at 450 and      |          | (interface, section 2).                    |                                |
+| D5   | The top holds about 9,000 flip-flops by        | medium   | Fixed. The first synthesis counted 14,620  | Scan check in CI, scan shift   |
+|      | estimate (outlier queue 2,048, result buffer   |          | top flip-flops, so the top has 36 chains   | simulation through every chain |
+|      | 1,280, spine taps about 1,900, SRAM read holds |          | of at most 450 (interface, section 2).     |                                |
+|      | 896, stream buffers about 900, scale buffer    |          |                                            |                                |
+|      | 768). Its 16 chains hold 7,200 at 450 and      |          |                                            |                                |
 |      | 8,000 at the limit of 500, so each would carry |          |                                            |                                |
 |      | about 560.                                     |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D6   | The first retiming flip-flop after a           | low      | Open. The interface, section 6.1, should   | ``test=reset_alone``           |
-|      | synchronizer samples an asynchronous           |          | say the second or third edge. A core reset |                                |
-|      | assertion. When the pin falls inside its setup |          | clears those beats, which is covered by    |                                |
-|      | window, the logic and ports enter reset at the |          | resetting the stream partners with the     |                                |
-|      | third edge after the pin falls, not the        |          | core.                                      |                                |
+| D6   | The first retiming flip-flop after a           | low      | Fixed. The interface, section 6.1, states  | ``test=reset_alone``           |
+|      | synchronizer samples an asynchronous           |          | the second or third edge, and that a beat  |                                |
+|      | assertion. When the pin falls inside its setup |          | taken before reset is cleared with the     |                                |
+|      | window, the logic and ports enter reset at the |          | rest of the state.                         |                                |
+|      | third edge after the pin falls, not the        |          |                                            |                                |
 |      | second. Beats at the edges before that are     |          |                                            |                                |
 |      | accepted and then cleared.                     |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+

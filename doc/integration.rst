@@ -147,8 +147,8 @@ rate, 46 mW in all.
 8 Scan and test
 ===============
 
-Scan is full, with 96 chains. Chains 0 to 79 belong to the tiles (tile
-``t`` has chains ``10t`` to ``10t+9``) and chains 80 to 95 to the top. No
+Scan is full, with 116 chains. Chains 0 to 79 belong to the tiles (tile
+``t`` has chains ``10t`` to ``10t+9``) and chains 80 to 115 to the top. No
 chain holds more than 450 flip-flops by plan, and each stays in one clock
 domain. The count of top chains is fixed at the first synthesis and can
 widen ``scan_in`` and ``scan_out`` (Hayle-GEMM design review, row D5). The

@@ -63,13 +63,13 @@ hrdata                out  32     fabric_clk  output 1.0 ns
 irq                   out  1      fabric_clk  output 1.0 ns, level
 scan_en               in   1      -           scan shift enable
 test_mode             in   1      -           test mode, bypasses reset synchronizers
-scan_in               in   96     -           scan chain inputs
-scan_out              out  96     -           scan chain outputs
+scan_in               in   116    -           scan chain inputs
+scan_out              out  116    -           scan chain outputs
 ====================  ===  =====  ==========  ===============================
 
 ``scan_en`` and ``test_mode`` must be low in functional operation. Chains
 0 to 79 belong to the tiles (tile ``t`` has chains ``10t`` to ``10t+9``),
-and chains 80 to 95 to the top.
+and chains 80 to 115 to the top.
 
 3 Layer and data formats
 ========================

@@ -227,6 +227,12 @@ beats, so with T0 of about 310 it stays below 63,000 in any run under
 with T0 under 264 can lose about 264 - T0 + B / 16 cycles to stalls and
 still reach 63,000.
 
+The workload figure (``weights_per_kcycle``) uses this window. The
+throughput runs at fixed K (``weights_per_kcycle_k128`` and the like)
+count from the first code beat of the fourth block instead, the first
+that binning paces, so that they measure the rate that is sustained once
+the two code banks are full.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -285,15 +291,15 @@ The chains are listed in the following table.
 =========  ======  ============  ====================  ============
 Level      Chains  Scan ports    Flip-flops            Per chain
 =========  ======  ============  ====================  ============
-tile       10      0 to 79       about 4,190 (est.)    about 419
-top        16      80 to 95      about 9,000 (est.)    about 560
+tile       10      0 to 79       4,403                 440 or 441
+top        36      80 to 115     14,620                at most 450
 =========  ======  ============  ====================  ============
 
-The top's estimate is dominated by the outlier record queue (2,048), the
-result buffer of one strip (1,280), the spine taps and tile results (about
-1,900), the SRAM read-data holds (896), the stream buffers (about 900) and
-the scale buffer (768). At that size 16 chains exceed the limit (Hayle-GEMM
-design review, row D5). The counts are fixed at the first synthesis.
+The flip-flop counts are those of the first synthesis of both levels (run
+records ``tile-place-1`` and ``top-synth-1``). The plan's 16 top chains
+would have held about 900 flip-flops each (Hayle-GEMM design review, row
+D5), so the top has 36 chains, 34 of them on the core clock and 2 on the
+fabric clock, which leaves room for about 800 more flip-flops.
 
 6.5 Clock gating
 ----------------
