@@ -1,0 +1,93 @@
+# ============================================================================
+# pdn.tcl
+# Bump-fed M9 and M8 mesh, M7 straps and spine grid
+# ============================================================================
+suppress_message STA 1212
+source flow/scripts/load.tcl
+
+read_libraries slow
+read_db $build/3_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Mesh under the bumps and M7 straps
+# ============================================================================
+# Bumps stand at (20 + 40i, 20 + 40j) um. Each bump column gets a VDD and VSS
+# pair on M9 and each bump row a pair on M8, centred under the bumps, so a
+# 16 um pad reaches both straps of its pair. M7 pairs repeat every 20 um over
+# the whole die and land on every M6 power pin of the tiles below. The top
+# adds no strap below M7 over a tile.
+set mesh_width   1.6
+set mesh_spacing 2.0
+set mesh_offset  [expr {20.0 - $mesh_width - $mesh_spacing / 2}]
+
+define_pdn_grid -name spine -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid spine -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.544 -pitch 20.0 -offset 4.728 \
+    -extend_to_boundary
+add_pdn_stripe -grid spine -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 40.0 \
+    -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 40.0 \
+    -offset $mesh_offset -extend_to_boundary
+
+# pdngen's default via arrays break the V6 and V8 spacing rules, so their
+# cut pitch is set by hand.
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M5}
+add_pdn_connect -grid spine -layers {M5 M6}
+add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid spine -layers {M7 M8}
+add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
+
+# ---- tiles
+# The tile's M6 power pins meet the top's M7 straps, and nothing else feeds
+# the tile.
+define_pdn_grid -name tiles -macro -cells hayle_tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# ---- SRAMs
+# SRAM supply pins run east-west on M4 and meet the spine's M5 straps.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} \
+    -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# ---- nothing below M7 over a tile
+# The tile abstract leaves its M6 bands open, where the spine grid would
+# otherwise run M6 straps over the tiles. Obstructions over both tile rows,
+# channels included, keep pdngen out of M1 to M6 there, and are removed once
+# the grid is built.
+set tech [ord::get_db_tech]
+set die  [$block getDieArea]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hayle_tile"} continue
+    set box [$inst getBBox]
+    dict set rows [$box yMin] [$box yMax]
+}
+set keep_outs {}
+dict for {low high} $rows {
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$die xMin] $low [$die xMax] $high]
+    }
+}
+
+pdngen
+
+foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+}
+
+save_stage 4_pdn

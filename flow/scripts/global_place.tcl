@@ -1,0 +1,55 @@
+# ============================================================================
+# global_place.tcl
+# Timing-driven global placement and scan stitching
+# ============================================================================
+suppress_message STA 1212
+source flow/scripts/load.tcl
+source flow/scripts/scan_stitch.tcl
+
+open_stage 4_pdn
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# ---- chain plan
+# Tile chains use their own ports. At the top, chains 0 to 79 belong to the
+# tiles, and the top's core and fabric registers take the last thirty-six.
+if {$level eq "hayle_tile"} {
+    set chain_plan [dict create clk {0 1 2 3 4 5 6 7 8 9}]
+} else {
+    set chain_plan [dict create \
+        core_clk   {80 81 82 83 84 85 86 87 88 89 90 91 92 93 94 95 96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111 112 113} \
+        fabric_clk {114 115}]
+}
+
+# ---- port buffers
+buffer_ports -inputs -outputs
+
+# ---- global placement
+# The target density sits 15 points above the floorplan's utilization,
+# since closer targets made the placer diverge once repair grew the cells.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set core_area [expr {$core_area - double([$box getDX]) * [$box getDY]}]
+    } else {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set density [expr {min(0.95, $used / $core_area + 0.15)}]
+puts [format "global placement at density %.2f" $density]
+
+global_placement -timing_driven -density $density
+
+# ---- scan chains
+foreach line [stitch_chains $chain_plan 450] {
+    puts $line
+}
+
+# ---- supplies of the new cells
+global_connect
+
+save_stage 5_global_place

@@ -1,0 +1,40 @@
+# ======================================================================
+# hayle_tile.toml
+# Sign-off configuration of the hardened tile
+# ======================================================================
+include = "signoff/hayle_tile.limits.toml"
+design  = "designs/hayle_tile.json"
+
+# ---- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/hayle_tile.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hayle_tile.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# ---- spine port budgets
+# Each side of a spine port holds one register and its wire, so each gets
+# about half of the period (the tile's own constraints give the derivation).
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ---- build products
+[files]
+synth = "build/flow/hayle_tile/1_synth.v"
+odb   = "build/flow/hayle_tile/6_final.odb"
+gds   = "build/flow/hayle_tile/6_final.gds"
+
+# ---- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan twins and stitched by placement after synthesis"

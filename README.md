@@ -1,0 +1,83 @@
+# Hayle-GEMM
+
+Hayle-GEMM is the lookup-dequantization GEMM engine of an edge NPU. It
+multiplies an INT8 activation vector by a matrix of 2-, 3- or 4-bit weight
+codes. Each code selects one of 16 learned INT8 levels of its row's table
+for a group of 128 channels, scaled by a power of two, and up to eight
+outlier channels per layer go through a narrow INT8 multiply-accumulate.
+Eight hardened tiles of four lanes bin 64 weights a cycle beside a spine of
+nine SRAMs, stream ingest, sequencer, result unit, AHB-Lite registers and
+memory BIST. The block is built in ASAP7 for a core clock of 1.0667 GHz at
+SS, 0.63 V, 100 C.
+
+![Placed tile: lanes 0 to 3 in red, orange, green and violet, the drain unit in cyan along the spine edge](runs/tile-place-1.png)
+
+The design is not signed off. It has been taken through placement at both
+levels; clock trees, routing, GDS and every layout check are still to come.
+
+## Targets and results
+
+The targets of the specification are compared with the measured results in
+the following table. Each result names its run in `runs/`.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | rtl-bench-1 |
+| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | rtl-bench-1 |
+| Testbench on RTL | 12 runs pass | 12 of 12 | rtl-bench-1 |
+| Line and branch coverage | at least 90% | 99.7%, 98.3% | rtl-bench-1 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (miss) | rtl-bench-1 |
+| Tile cells | at most 46,000 | 27,823 after synthesis | tile-place-1 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 62,893 after synthesis (miss) | top-synth-1 |
+| Tile setup slack at SS, placed, ideal clock | no worse than -47 ps | +10 ps | tile-place-1 |
+| Tile utilization | 56% | 57% | tile-place-1 |
+| SLVT share (tile) | at most 25% of cells | 19.3% | tile-place-1 |
+| Scan chains (tile) | at most 500 flip-flops | 10 chains of 440 or 441 | tile-place-1 |
+| Top setup slack at SS, placed | no worse than -47 ps | see runs/README.rst | top-place-1 |
+| Timing after routing, skew, slew, IR drop, DRC, LVS | specification | not run | - |
+
+Every miss and every check that has not run is listed in
+`signoff/pending`.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | ORFS synthesis settings and the Tcl stages from scan to placement |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `scripts/` | own checks and picture generators |
+| `doc/` | specification, interface, review table and integration notes |
+| `runs/` | run table, run records, layout pictures |
+| `tests/cases/` | inputs written for the project's own checks |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
+Verilator, Icarus Verilog and KLayout with its Python module (for the
+layout pictures, with `PYTHON_EXE` or the system `klayout`). Only the
+ASAP7 platform as installed is used.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run signoff/hayle_gemm.toml --only lock,design,bench,coverage,mutants`,
+takes the tile through synthesis, scan, floorplan, power grid and global
+placement with the flow's own checks, runs `signoff run --early` on both
+levels and holds the placed tile and the flow settings to the floorplan
+and scan targets. Other targets:
+
+| Target | Result |
+|---|---|
+| `make tile` | tile placed, with its early abstract and timing views |
+| `make top` | top placed on the tile's early views |
+| `make pictures` | layout pictures under `build/pictures/` |
+
+`build/` holds every result and may be a link to a cache folder. A stage is
+redone when the content of one of its inputs changes.
