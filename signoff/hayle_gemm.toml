@@ -16,6 +16,24 @@ name = "shift"
 sdc  = ["constraints/hayle_gemm.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# ---- clock, reset, test and scan ports in func
+# Scan ports carry no data in func, but the constraints still time them at
+# 40% of the core period, so that capture paths are covered. Clocks, resets
+# and the test controls are held to the specification's driver and load.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 # ---- scan port budgets
 # The locked budgets time the functional ports in func only. In shift the
 # scan ports get 40% of the 10 ns shift period each way, and the functional
@@ -36,6 +54,61 @@ input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ---- port budgets beyond the specification's
+# Scan ports get 40% of their clock's period each way, and in shift mode the
+# functional ports keep their functional budgets. Clocks, resets and test
+# controls have the specification's driver and load.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "s_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.47]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "m_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.47]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "h*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff   = 4.0
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 # ---- build products
 [files]

@@ -1,0 +1,154 @@
+.. ============================================================================
+.. README.rst
+.. Run table and run records
+.. ============================================================================
+
+======================
+Hayle-GEMM run records
+======================
+
+1 Run table
+===========
+
+The runs that decided something are listed in the following table. Slack
+is setup slack at SS with placement parasitics and ideal clocks. Hold,
+overflow and DRC are not measured before clock-tree synthesis and routing.
+
+===============  ===================  =========  =========  ======  ========  =====  ===============================
+Run              Stage reached        WNS (ps)   TNS (ps)   Hold    Overflow  DRC    Area
+===============  ===================  =========  =========  ======  ========  =====  ===============================
+top-synth-1      synthesis, both      -          -          -       -         -      tile 3,532 um2, top 18,172 um2
+rtl-bench-1      RTL simulation       -          -          -       -         -      -
+tile-place-1     tile placed          +0.3       0          -       -         -      tile 3,822 um2 in 78.6 x 86.4 um
+top-place-1      top placed           +8.5       0          -       -         -      die 320 x 280 um
+ci-1             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
+===============  ===================  =========  =========  ======  ========  =====  ===============================
+
+2 top-synth-1: first synthesis and the lane count
+=================================================
+
+Both levels were synthesized by ORFS with Yosys at the WC corner, with the
+lane and drain hierarchy kept in the tile. The counts are given in the
+following table.
+
+=========  ==========  ===========  ============  ===========
+Level      Cells       Flip-flops   Estimate      Limit
+=========  ==========  ===========  ============  ===========
+tile       27,823      4,403        23,000        46,000
+top        62,893      14,620       16,000        32,000
+=========  ==========  ===========  ============  ===========
+
+The tile is 21% above its estimate and well inside its limit, so LANES
+stays at 4. Three lanes would come to about 20,900 cells (an estimate,
+scaled from the four-lane count), which is nearer the estimate, but eight
+tiles of three lanes bin only 48 weights a cycle and cannot meet the
+required 64 weights a cycle. No lane count is therefore put to review.
+
+The top is almost four times its estimate and above the 48,000 cells that
+the size check allows after synthesis. The flip-flops alone come to 14,620,
+and each of them is mapped to a DFFHQN with an output inverter and a
+synchronous-reset gate. The largest stores are the outlier record queue
+(2,061 flip-flops, 6,064 cells), three strip buffers of results (1,280
+flip-flops and 4,055 cells each), the scale buffer and table read path
+(5,776 cells), the code skid buffer (2,778 cells) and the activation queue
+(3,365 cells). The miss stands in the pending list. Ways to close it are a
+claim of result credit at the closing swap, which would need two strip
+buffers instead of three, an outlier queue of eight records, and dropping
+the reset of pure data registers. Each changes the plan and goes through
+review first.
+
+3 rtl-bench-1: testbench, coverage and mutants on RTL
+=====================================================
+
+All twelve bench runs passed under ``signoff run --only design,bench``.
+Together they simulate about 343,000 core cycles in 11 s of CPU time. The
+figures printed by the bench are listed in the following table.
+
+==================================  =======  =================================
+Figure                              Value    Layer
+==================================  =======  =================================
+``weights_per_kcycle`` (workload)   63,044   K = 4224, N = 256, 8 outliers
+``weights_per_kcycle_k128``         63,015   K = 128, 8 outliers
+``weights_per_kcycle_k1024``        63,015   K = 1024, 8 outliers
+``weights_per_kcycle_k4096``        63,015   K = 4096
+``weights_per_kcycle_k4224``        63,010   K = 4224, 17 strips, 8 outliers
+==================================  =======  =================================
+
+Coverage reached 99.7% of lines (1,838 of 1,844) and 98.3% of branches
+(703 of 715). The uncovered lines are in the parameter-order tracker's
+far-end cases. The mutants check caught 24 of 30 mutants over all modules
+(26 needed) and 18 of 20 in control logic (14 needed). The six survivors
+are a lane compare of the outlier seed, two clock-gate enables that act
+only during reset, the reset-synchronizer bypass, a held read-data bit that
+no pair selection reads and a synchronizer's reset value. None was seen at
+a port by any run so far, and none has been proved equal to the design.
+
+4 tile-place-1: tile floorplan and placement
+============================================
+
+The scan netlist has 3,852 um2 of cells, more than the 3,584 um2 that an
+80 um pitch holds in a square tile at 56%. The floorplan script therefore
+kept the width at 78.624 um and grew the height to 86.4 um, 1.099 times
+the width, for 57.4% utilization. This leaves a channel of 1.4 um between
+tiles. The lanes stand in four columns of 19.55 x 66.15 um with the drain
+unit in a strip along the spine edge. The placed figures are
+
+    cells 26739
+    R    15687   58.7%
+    SL    4926   18.4%
+    L     6126   22.9%
+    wns 0.2847722069542462
+    tns 0.0
+
+The worst path runs from the drain's bin index through the 16-to-1 bin
+select of lane 3 into the drain's select register. Ten chains hold 440 or
+441 flip-flops each. The floorplan check passed on utilization (56.9%),
+outline, the seven M6 bands kept for the top (31.1% of the height), pin
+sides (334 pins on M5 at the spine edge), scan chains and routing layers.
+It was also seen to fail on the bad tile in ``tests/cases``.
+
+.. image:: tile-place-1.png
+   :width: 300
+
+5 top-place-1: top floorplan and placement
+==========================================
+
+The top was placed on the die of 320 x 280 um with the tiles' early
+abstract. Global placement left the core clock 231 ps short::
+
+    u_result_unit/pair[41]$_SDFFE_PN0P_/D   886.03  1117.46  -231.43 (VIOLATED)
+    u_code_memory/write_bank$_SDFF_PP0_/D   865.86   906.06   -40.20 (VIOLATED)
+    u_ingest/u_param_skid/ready$_SDFF_PN0_/D 887.59  920.35   -32.75 (VIOLATED)
+
+The result pair was read from three strip buffers by a select register that
+fanned out to 50 and 32 loads and then crossed the spine. Repair after
+placement recovered the slack to +8.5 ps, but with heavy buffering. The
+RTL was then changed so that each strip buffer decodes its pair select into
+registered one-hot enables and registers its own selected pair, and the
+skid buffer, queue and code memory form their ready and bank decisions from
+flip-flops first. The bench passed unchanged after the change.
+
+The run also showed that 14 core chains of the top would hold 1,028
+flip-flops each, twice the limit. The top's scan was widened to 36 chains
+(34 on the core clock, 2 on the fabric clock), so ``scan_in`` and
+``scan_out`` are now 116 bits wide.
+
+.. image:: top-place-1.png
+   :width: 400
+
+6 ci-1: CI on a clean clone
+===========================
+
+``.ci/run`` ran on a fresh clone with an empty home folder. The source
+checks (lock, design, bench, coverage and mutants) ended SIGNOFF OPEN, with
+the mutants miss listed; the mutants check took 637 s and caught 23 of 30
+over all modules and 19 of 20 in control logic after the RTL change of
+section 5. The tile's flow gave exactly the figures of tile-place-1 with six
+threads in place of eight.
+
+7 Not run
+=========
+
+Clock-tree synthesis, routing, GDS, parasitic extraction, every timing
+check at the fast corner, gate-level simulation, equivalence, crossings,
+power, IR drop, DRC and LVS have not been run at either level.
