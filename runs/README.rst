@@ -21,7 +21,9 @@ top-synth-1      synthesis, both      -          -          -       -         - 
 rtl-bench-1      RTL simulation       -          -          -       -         -      -
 tile-place-1     tile placed          +0.3       0          -       -         -      tile 3,822 um2 in 78.6 x 86.4 um
 top-place-1      top placed           +8.5       0          -       -         -      die 320 x 280 um
-ci-1             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
+top-place-2      top placed           +12.2      0          -       -         -      die 320 x 280 um
+ci-1             CI, early top fails  +0.3       0          -       -         -      tile as tile-place-1
+ci-2             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -133,20 +135,53 @@ flip-flops each, twice the limit. The top's scan was widened to 36 chains
 (34 on the core clock, 2 on the fabric clock), so ``scan_in`` and
 ``scan_out`` are now 116 bits wide.
 
-.. image:: top-place-1.png
+6 top-place-2: top placement after the RTL change
+=================================================
+
+The changed RTL synthesized to 59,929 top cells with 14,936 flip-flops.
+Global placement now left the core clock 30 ps short (TNS -181 ps), within
+the 47 ps allowed, and repair after placement closed it::
+
+    Design area 73826 um^2 82% utilization.
+    cells 59144
+    SL   11830   20.0%
+    L    27099   45.8%
+    R    20215   34.2%
+    wns 12.176870671593859
+    tns 0.0
+
+The 34 core chains hold 445 or 446 flip-flops and the fabric chain 244.
+Chain 115 is spare. The spine is 107.2 um high between the rows of
+86.4 um tiles. The SRAMs stand in seven columns, the two 256x64 pairs
+stacked. The picture colours ingest orange, the result unit green, the
+memories' logic olive and control violet. Control sits at the east end as
+planned, but the placer spread much of the ingest's queues to the east end
+too, away from the stream pins on the west edge. No region holds the
+stream units at the west end yet, which is open work for the floorplan.
+
+.. image:: top-place-2.png
    :width: 400
 
-6 ci-1: CI on a clean clone
-===========================
+7 ci-1 and ci-2: CI on a clean clone
+====================================
 
-``.ci/run`` ran on a fresh clone with an empty home folder. The source
-checks (lock, design, bench, coverage and mutants) ended SIGNOFF OPEN, with
-the mutants miss listed; the mutants check took 637 s and caught 23 of 30
-over all modules and 19 of 20 in control logic after the RTL change of
-section 5. The tile's flow gave exactly the figures of tile-place-1 with six
-threads in place of eight.
+``.ci/run`` ran on a fresh clone with an empty home folder, in 12.5 and
+13 minutes. In ci-1 the early check of the top failed on its constraints::
 
-7 Not run
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 77 more:
+         no [[timing.port]] gives input_ns (the SDC has [0, 0.375] ns as written at SS)
+    fail driver/func: core_clk, core_rst_n, fabric_clk and 81 more: driven by
+         BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver
+
+The sign-off configuration of the top then named the scan ports' budgets
+in func and the driver and load of clocks, resets and test controls, and
+ci-2 passed. In both runs the source checks (lock, design, bench, coverage
+and mutants) ended SIGNOFF OPEN with the mutants miss listed. The mutants
+check took 637 s and caught 23 of 30 over all modules and 19 of 20 in
+control logic after the RTL change of section 5. The tile's flow gave
+exactly the figures of tile-place-1 with six threads in place of eight.
+
+8 Not run
 =========
 
 Clock-tree synthesis, routing, GDS, parasitic extraction, every timing
