@@ -93,15 +93,16 @@ set_output_delay {*}$fabric_clock -min 0    $bus_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Chains 0 to 79 run through the tiles and 80 to 115 through the top. The
+# Chains 0 to 79 run through the tiles and the rest through the top. The
 # fabric registers fill the last two top chains. Each scan port gets 40% of
 # its clock's period each way.
-set fabric_chains {114 115}
+set scan_ports [llength [get_ports {scan_in[*]}]]
+set fabric_chains [list [expr {$scan_ports - 2}] [expr {$scan_ports - 1}]]
 set core_scan_inputs    {}
 set core_scan_outputs   {}
 set fabric_scan_inputs  {}
 set fabric_scan_outputs {}
-for {set chain 0} {$chain < 116} {incr chain} {
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
     if {$chain in $fabric_chains} {
         lappend fabric_scan_inputs  "scan_in\[$chain\]"
         lappend fabric_scan_outputs "scan_out\[$chain\]"

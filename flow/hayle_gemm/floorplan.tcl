@@ -177,11 +177,18 @@ set west [concat \
     {s_code_tvalid s_code_tready s_code_tlast} [bits s_code_tdata 0 255]]
 place_edge [with_middle $west {core_clk core_rst_n}] 0 $spine_middle 0.144
 
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*} [$bterm getName]]} {
+        incr scan_ports
+    }
+}
 set east [concat \
     {hsel hwrite hmastlock hready hreadyout hresp irq} \
     [bits haddr 0 11] [bits htrans 0 1] [bits hsize 0 2] [bits hburst 0 2] [bits hprot 0 3] \
     [bits hwdata 0 31] [bits hrdata 0 31] \
-    {scan_en test_mode} [bits scan_in 0 115] [bits scan_out 0 115]]
+    {scan_en test_mode} [bits scan_in 0 [expr {$scan_ports - 1}]] \
+    [bits scan_out 0 [expr {$scan_ports - 1}]]]
 place_edge [with_middle $east {fabric_clk fabric_rst_n}] $die_width $spine_middle 0.288
 
 foreach bterm [$block getBTerms] {

@@ -12,13 +12,24 @@ set block [ord::get_db_block]
 
 # ---- chain plan
 # Tile chains use their own ports. At the top, chains 0 to 79 belong to the
-# tiles, and the top's core and fabric registers take the last thirty-six.
+# tiles, the fabric registers take the last two ports and the core registers
+# the rest.
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*} [$bterm getName]]} {
+        incr scan_ports
+    }
+}
+set chains {}
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+    lappend chains $chain
+}
 if {$level eq "hayle_tile"} {
-    set chain_plan [dict create clk {0 1 2 3 4 5 6 7 8 9}]
+    set chain_plan [dict create clk $chains]
 } else {
     set chain_plan [dict create \
-        core_clk   {80 81 82 83 84 85 86 87 88 89 90 91 92 93 94 95 96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111 112 113} \
-        fabric_clk {114 115}]
+        core_clk   [lrange $chains 80 end-2] \
+        fabric_clk [lrange $chains end-1 end]]
 }
 
 # ---- port buffers

@@ -83,14 +83,13 @@ proc stitch_chains {plan limit} {
         if {![dict exists $plan $clock]} {
             error "no scan ports are planned for clock $clock"
         }
+        # Every planned port gets a chain of even length. Too few ports leave
+        # chains above the limit, which the floorplan check reports.
         set ports [dict get $plan $clock]
-        set count [expr {int(ceil([llength $flops] / double($limit)))}]
-        # Too few ports leave longer chains, which the floorplan check reports.
-        if {$count > [llength $ports]} {
-            puts "Warning: $clock has [llength $flops] scan flops, more than [llength $ports] chains of $limit"
-            set count [llength $ports]
+        set count [llength $ports]
+        if {[llength $flops] > $count * $limit} {
+            puts "Warning: $clock has [llength $flops] scan flops, more than $count chains of $limit"
         }
-        set ports [lrange $ports 0 [expr {$count - 1}]]
 
         # Strips run away from the ports' edge, in the order of the ports
         # along it: columns for a north or south edge, rows for east or west.
