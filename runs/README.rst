@@ -22,8 +22,10 @@ rtl-bench-1      RTL simulation       -          -          -       -         - 
 tile-place-1     tile placed          +0.3       0          -       -         -      tile 3,822 um2 in 78.6 x 86.4 um
 top-place-1      top placed           +8.5       0          -       -         -      die 320 x 280 um
 top-place-2      top placed           +12.2      0          -       -         -      die 320 x 280 um
+top-place-3      top placed           +9.3       0          -       -         -      die 320 x 280 um
 ci-1             CI, early top fails  +0.3       0          -       -         -      tile as tile-place-1
 ci-2             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
+ci-3             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -159,11 +161,18 @@ planned, but the placer spread much of the ingest's queues to the east end
 too, away from the stream pins on the west edge. No region holds the
 stream units at the west end yet, which is open work for the floorplan.
 
-.. image:: top-place-2.png
+top-place-3 repeated the placement after the scan port count was taken
+from the netlist, so that every planned port gets a chain. The 34 core
+chains then hold at most 433 flip-flops and the two fabric chains 122 each.
+Global placement left the core clock 33 ps short (TNS -220 ps), and repair
+ended at ``wns 9.30949765443701`` with 59,144 cells and 20.0% SLVT. This is
+the placement that ``make top`` rebuilds.
+
+.. image:: top-place-3.png
    :width: 400
 
-7 ci-1 and ci-2: CI on a clean clone
-====================================
+7 ci-1 to ci-3: CI on a clean clone
+===================================
 
 ``.ci/run`` ran on a fresh clone with an empty home folder, in 12.5 and
 13 minutes. In ci-1 the early check of the top failed on its constraints::
@@ -175,7 +184,8 @@ stream units at the west end yet, which is open work for the floorplan.
 
 The sign-off configuration of the top then named the scan ports' budgets
 in func and the driver and load of clocks, resets and test controls, and
-ci-2 passed. In both runs the source checks (lock, design, bench, coverage
+ci-2 passed. ci-3 repeated ci-2 after the scan port count was taken from
+the netlist. In these runs the source checks (lock, design, bench, coverage
 and mutants) ended SIGNOFF OPEN with the mutants miss listed. The mutants
 check took 637 s and caught 23 of 30 over all modules and 19 of 20 in
 control logic after the RTL change of section 5. The tile's flow gave

@@ -10,7 +10,7 @@ nine SRAMs, stream ingest, sequencer, result unit, AHB-Lite registers and
 memory BIST. The block is built in ASAP7 for a core clock of 1.0667 GHz at
 SS, 0.63 V, 100 C.
 
-![Placed top: eight tiles in blue at an 80 um pitch, the north row mirrored, the spine with seven SRAM columns in grey and its logic around them](runs/top-place-2.png)
+![Placed top: eight tiles in blue at an 80 um pitch, the north row mirrored, the spine with seven SRAM columns in grey and its logic around them](runs/top-place-3.png)
 
 The design is not signed off. It has been taken through placement at both
 levels; clock trees, routing, GDS and every layout check are still to come.
@@ -22,23 +22,24 @@ the following table. Each result names its run in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | ci-2 |
-| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | ci-2 |
-| Testbench on RTL | every run passes | 12 of 12 | ci-2 |
+| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | ci-3 |
+| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | ci-3 |
+| Testbench on RTL | every run passes | 12 of 12 | ci-3 |
 | Line and branch coverage | at least 90% | 99.7%, 98.3% | rtl-bench-1 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 23 of 30 (miss), 19 of 20 | ci-2 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 23 of 30 (miss), 19 of 20 | ci-3 |
 | Tile cells | at most 46,000 | 27,823 after synthesis, 26,739 placed | tile-place-1 |
-| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 59,929 after synthesis (miss) | top-place-2 |
-| Setup slack at SS, placed, ideal clock | no worse than -47 ps | tile +0.3 ps, top +12.2 ps | tile-place-1, top-place-2 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 59,929 after synthesis (miss) | top-place-3 |
+| Setup slack at SS, placed, ideal clock | no worse than -47 ps | tile +0.3 ps, top +9.3 ps | tile-place-1, top-place-3 |
 | Tile outline and utilization | near square at 56% | 78.6 x 86.4 um, 57% | tile-place-1 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
-| Die height | odd multiple of 40 um | 280 um | top-place-2 |
-| SLVT share | at most 25% of cells | tile 18.4%, top 20.0% | tile-place-1, top-place-2 |
-| Scan chains | at most 500 flip-flops | tile 441, top 446 at most | tile-place-1, top-place-2 |
+| Die height | odd multiple of 40 um | 280 um | top-place-3 |
+| SLVT share | at most 25% of cells | tile 18.4%, top 20.0% | tile-place-1, top-place-3 |
+| Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
 | Timing after routing, skew, slew, IR drop, DRC, LVS | specification | not run | - |
 
-The figures were made at commit 8799440 and its successor, whose only
-changes are in `runs/`, `README.md` and `signoff/pending`.
+The figures of ci-3 and top-place-3 were made at the commit that takes
+the scan port count from the netlist; the commit after it changes only
+`runs/`, `README.md` and `signoff/pending`.
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in `runs/README.rst`, section 8.
