@@ -48,6 +48,7 @@ module hayle_tile
   logic [LANES-1:0][BINS-1:0]           hit_odd;
   logic [8:0]                           act_sum;
   logic                                 unused_test;
+  logic                                 reset_q;
 
   logic                                 bin_valid_q;
   logic [LANES-1:0][BINS-1:0]           hit_even_q;
@@ -107,9 +108,18 @@ module hayle_tile
   // ---- activation pair sum
   assign act_sum = {bin_act_even[7], bin_act_even} + {bin_act_odd[7], bin_act_odd};
 
+  // ---- tile reset register
+  // The reset port has only the spine-port budget of half a period left,
+  // too little to reach every flip-flop and clock-gate enable of the tile,
+  // so it is registered once more here. The tile enters and leaves reset
+  // one cycle after its spine tap, while no input is valid.
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
   // ---- input registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       bin_valid_q    <= 1'b0;
       hit_even_q     <= '0;
       hit_odd_q      <= '0;
@@ -170,7 +180,7 @@ module hayle_tile
   // A step is summed only when it is slot 0 or follows a summed step, so the
   // rest of a sequence cut by an abort cannot leave a partial sum behind.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       sum_valid <= 1'b0;
       sum_index <= '0;
       sum_first <= 1'b0;
@@ -187,7 +197,7 @@ module hayle_tile
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     hayle_lane u_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_q),
       .scan_en      (scan_en),
       .clear        (clear_q),
       .hit_even     (hit_even_q[lane]),
@@ -219,7 +229,7 @@ module hayle_tile
   // ---- drain
   hayle_drain u_drain (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_q),
     .clear        (clear_q),
     .swap         (swap_step),
     .first        (first_q),
@@ -241,7 +251,7 @@ module hayle_tile
   // sum stage register shows one cycle behind the input register. After an
   // abort the check waits for the next slot 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       steps_cut <= 1'b0;
     end else if (clear_q) begin
       steps_cut <= 1'b1;
@@ -251,7 +261,7 @@ module hayle_tile
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !clear_q) begin
+    if (reset_q && !clear_q) begin
       binning_in_swap: assert (!(bin_valid_q && swap_q));
       seed_without_first: assert (!(swap_q && seed_q && !first_q));
       step_out_of_order: assert (steps_cut || !step_valid_q || step_index_q == 3'd0
