@@ -131,6 +131,7 @@ module hayle_gemm_tb;
   logic [31:0]  hrdata;
   logic         irq;
 
+  logic         test_mode      = 1'b0;
   logic [115:0] scan_out;
 
   hayle_gemm dut (
@@ -166,7 +167,7 @@ module hayle_gemm_tb;
     .hrdata         (hrdata),
     .irq            (irq),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (116'd0),
     .scan_out       (scan_out)
   );
@@ -1418,8 +1419,10 @@ module hayle_gemm_tb;
   endtask
 
   // The core copy of a fabric reset enters at the second core edge after
-  // the pin falls, so a drain cannot open before then. The parameter stream
-  // is held not ready by a starved code stream when the pin falls.
+  // the pin falls. The abort is registered at the third edge and the
+  // parameter stream's ready at the fourth, so the drain shows at the fifth
+  // edge and not before. The parameter stream is held not ready by a
+  // starved code stream when the pin falls.
   task automatic fabric_reset_reaches_core();
     hayle_layer layer;
     bit [31:0]  status;
@@ -1444,7 +1447,7 @@ module hayle_gemm_tb;
       if (s_param_tready) break;
     end
     $display("parameter stream ready again at core edge %0d after the fabric reset pin fell", edges);
-    if (edges <= 2) fail($sformatf("drain opened at core edge %0d after the fabric reset pin fell, before its core copy", edges));
+    if (edges < 5) fail($sformatf("drain opened at core edge %0d after the fabric reset pin fell, ahead of its core copy", edges));
     code_hold = 1'b0;
     wait_pulses();
     settle_abort(20000.0, status);
@@ -1561,6 +1564,12 @@ module hayle_gemm_tb;
       ahb_collect(response);
       ahb_collect(response);
       if (response.error) fail($sformatf("write at edge %0d after the fabric reset got ERROR", edge_number));
+      // The logic leaves reset at the fourth edge after the pin rose, so a
+      // held data phase cannot end before the fifth.
+      if (edge_number <= 3 && response.waits < 4 - edge_number) begin
+        fail($sformatf("write at edge %0d after the fabric reset ended after %0d wait states, before the logic left reset",
+                       edge_number, response.waits));
+      end
       $display("write with its address phase at fabric edge %0d after the reset pin rose: %0d wait states", edge_number,
                response.waits);
       ahb_collect(response);
@@ -1592,8 +1601,9 @@ module hayle_gemm_tb;
   endtask
 
   // START with its address phase at each fabric edge around the end of a
-  // core reset: refused while the pin is low, accepted from the fifth edge
-  // after it rises at the latest, and never refused after an acceptance.
+  // core reset: refused while the pin is low and up to the second edge after
+  // it rises, accepted from the fifth edge at the latest, and never refused
+  // after an acceptance.
   task automatic core_first_start();
     hayle_layer  layer;
     ahb_response response;
@@ -1615,7 +1625,7 @@ module hayle_gemm_tb;
       wait_pulses();
       if (!response.error) begin
         if (first_accepted == 99) first_accepted = edge_number;
-        if (edge_number <= 0) fail($sformatf("START accepted at edge %0d, with the core reset pin still low", edge_number));
+        if (edge_number <= 2) fail($sformatf("START accepted at edge %0d, before the core reset left its synchronizer", edge_number));
         finish_layer(layer);
       end else begin
         if (first_accepted != 99) fail($sformatf("START refused at edge %0d after one at edge %0d was accepted", edge_number, first_accepted));
@@ -1630,6 +1640,50 @@ module hayle_gemm_tb;
     if (first_accepted > 5) fail($sformatf("no START accepted by fabric edge 5 after the core reset (first at %0d)", first_accepted));
   endtask
 
+  // In test mode the core reset pin acts directly. The stream ports are
+  // cleared by the first core edge after the pin falls, where the
+  // synchronizer would keep them for another edge, and a START with its
+  // address phase at the first fabric edge after the pin rises is accepted.
+  task automatic test_mode_core_reset();
+    hayle_layer  layer;
+    hayle_layer  next_layer;
+    ahb_response response;
+    real         reference_ns;
+    $display("core reset in test mode");
+    flow = full_rate();
+    reg_write(REG_IRQ_ENABLE, IRQ_LAYER_END);
+    test_mode = 1'b1;
+    layer = new_layer(8, 3, 4, 8);
+    next_layer = new_layer(1, 2, 3, 4, STYLE_RANDOM, 1'b1);
+    start_layer(layer);
+    wait_core(300);
+    configure(next_layer);
+    @(negedge core_clk);
+    while (!s_code_tready && !s_param_tready) @(negedge core_clk);
+    #(0.2);
+    fork
+      begin
+        @(posedge core_clk);
+        @(negedge core_clk);
+        if (s_code_tready || s_param_tready || m_res_tvalid) begin
+          fail($sformatf("stream port active after a test-mode core reset: s_code_tready %b s_param_tready %b m_res_tvalid %b",
+                         s_code_tready, s_param_tready, m_res_tvalid));
+        end
+      end
+    join_none
+    hold_reset_for_sweep(1'b1, 1'b0, reference_ns);
+    load_sources(next_layer);
+    expect_idle = 1'b0;
+    wait_negedge_after(reference_ns, 9);
+    ahb_issue(make_request(1'b1, REG_CTRL, CTRL_START));
+    ahb_collect(response);
+    wait_pulses();
+    if (response.error) fail("START at the first fabric edge after a test-mode core reset got ERROR");
+    reg_write(REG_IRQ_STATUS, IRQ_LAYER_END);
+    finish_layer(next_layer);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_reset_alone();
     core_reset_mid_layer();
     fabric_reset_mid_layer();
@@ -1638,6 +1692,7 @@ module hayle_gemm_tb;
     resets_during_bist();
     fabric_first_access();
     core_first_start();
+    test_mode_core_reset();
   endtask
 
   // ==========================================================================
