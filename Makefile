@@ -1,11 +1,12 @@
 # ============================================================================
 # Makefile
-# Synthesis, scan and placement of the tile and the top
+# Both levels from synthesis to GDS, checks and sign-off
 # ============================================================================
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 CPU_LIST  ?= 7-14
 BUILD     ?= build/flow
+KLAYOUT   ?= klayout
 
 PINNED   := taskset -c $(CPU_LIST)
 OPENROAD := $(PINNED) openroad -no_splash -no_init -threads $(NUM_CORES) -exit
@@ -83,11 +84,16 @@ $(eval $(call stage,hayle_tile,3_floorplan,$(TILE)/2_scan.odb,flow/hayle_tile/fl
 $(eval $(call stage,hayle_tile,4_pdn,$(TILE)/3_floorplan.odb,flow/hayle_tile/pdn.tcl))
 $(eval $(call stage,hayle_tile,5_global_place,$(TILE)/4_pdn.odb,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call stage,hayle_tile,6_place,$(TILE)/5_global_place.odb,flow/scripts/place.tcl))
+$(eval $(call stage,hayle_tile,7_cts,$(TILE)/6_place.odb,flow/scripts/cts.tcl))
+$(eval $(call stage,hayle_tile,8_grt,$(TILE)/7_cts.odb,flow/scripts/global_route.tcl))
+$(eval $(call stage,hayle_tile,9_route,$(TILE)/8_grt.odb,flow/scripts/route.tcl))
+$(eval $(call stage,hayle_tile,10_final,$(TILE)/9_route.odb,flow/scripts/final.tcl))
 
+# The views come from the routed tile and its extracted parasitics.
 TILE_VIEWS = $(TILE)/views/hayle_tile.lef $(TILE)/views/hayle_tile_slow.lib \
 	$(TILE)/views/hayle_tile_typical.lib $(TILE)/views/hayle_tile_fast.lib
 
-$(TILE)/views.sum: $(TILE)/6_place.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/hayle_tile.sdc FORCE
+$(TILE)/views.sum: $(TILE)/10_final.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/hayle_tile.sdc FORCE
 	$(fingerprint)
 
 $(TILE_VIEWS) &: $(TILE)/views.sum
@@ -102,9 +108,40 @@ $(eval $(call stage,hayle_gemm,3_floorplan,$(TOP)/2_scan.odb,flow/hayle_gemm/flo
 $(eval $(call stage,hayle_gemm,4_pdn,$(TOP)/3_floorplan.odb,flow/hayle_gemm/pdn.tcl))
 $(eval $(call stage,hayle_gemm,5_global_place,$(TOP)/4_pdn.odb,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call stage,hayle_gemm,6_place,$(TOP)/5_global_place.odb,flow/scripts/place.tcl))
+$(eval $(call stage,hayle_gemm,7_cts,$(TOP)/6_place.odb,flow/scripts/cts.tcl))
+$(eval $(call stage,hayle_gemm,8_grt,$(TOP)/7_cts.odb,flow/scripts/global_route.tcl))
+$(eval $(call stage,hayle_gemm,9_route,$(TOP)/8_grt.odb,flow/scripts/route.tcl))
+$(eval $(call stage,hayle_gemm,10_final,$(TOP)/9_route.odb,flow/scripts/final.tcl))
 
-tile: $(TILE)/6_place.odb $(TILE_VIEWS)
-top:  $(TOP)/6_place.odb
+# ----------------------------------------------------------------------------
+# GDS (KLayout)
+# ----------------------------------------------------------------------------
+# The platform's KLayout technology gets the LEFs of each level, with paths
+# taken from the DEF's folder. The SRAM macros have no layout in the kit,
+# so their cells may stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+GDS_LEFS_hayle_tile = $(CELL_LEFS)
+GDS_LEFS_hayle_gemm = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE)/views/hayle_tile.lef
+GDS_IN_hayle_tile   = $(CELL_GDS)
+GDS_IN_hayle_gemm   = $(CELL_GDS) $(TILE)/10_final.gds
+
+$(BUILD)/%/10_final.gds: $(BUILD)/%/10_final.odb $$(GDS_IN_$$*)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+		--lef-files $(GDS_LEFS_$*) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* \
+		-rd in_def=$(@D)/10_final.def -rd in_files="$(GDS_IN_$*)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/10_gds.log 2>&1 \
+		|| (tail -20 $(@D)/logs/10_gds.log; exit 1)
+
+tile: $(TILE)/10_final.gds $(TILE_VIEWS)
+top:  $(TOP)/10_final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -133,10 +170,86 @@ early-top: $(TOP)/1_synth.v $(TILE_VIEWS)
 
 ci-flow: $(TILE)/6_place.odb
 	$(call STAGE_ENV,hayle_tile) $(OPENROAD) flow/scripts/check_flow.tcl
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-case early-tile early-top
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case early-tile early-top \
+		four-state four-state-case
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# IR feed points
+# ----------------------------------------------------------------------------
+# The feed points follow the power grids of both levels and are committed
+# under signoff/, so that sign-off needs no layout to read its settings.
+feed-points: $(TOP)/4_pdn.odb $(TILE)/4_pdn.odb
+	TOP_DB=$(TOP)/4_pdn.odb TILE_DB=$(TILE)/4_pdn.odb OUT=signoff \
+		openroad -no_splash -no_init -exit scripts/feed_points.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, the tile signed off first, then
+# the top, then the project's own checks. Each level's run has its own
+# folder, which the flat timing reads.
+SIGNOFF_JOBS ?= 8
+
+signoff-tile: tile
+	signoff run signoff/hayle_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/hayle_tile
+
+signoff-top: top
+	signoff run signoff/hayle_gemm.toml -j $(SIGNOFF_JOBS) --out build/signoff/hayle_gemm
+
+signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+.PHONY: feed-points signoff signoff-tile signoff-top own-checks
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL in Icarus.
+four-state:
+	scripts/four_state.sh
+
+# The bench must fail on a result unit whose tlast register has no reset,
+# and for that reason alone.
+four-state-case:
+	@mkdir -p build/four_state
+	! scripts/four_state.sh tests/cases/four_state_bad_reset.sed > build/four_state/case.log 2>&1
+	grep -qx "FAIL four-state: m_res_tlast" build/four_state/case.log
+	@echo "four-state bench fails on the unreset tlast register, as it must"
+
+.PHONY: four-state four-state-case
+
+# Scan shift through every chain of the final netlists. The top's run keeps
+# only the logic that drives the shift, and SCAN_FULL=--full takes it all.
+$(BUILD)/%/10_final.v: $(BUILD)/%/10_final.odb ;
+
+SCAN_TILE_NETLIST ?= $(TILE)/10_final.v
+SCAN_TOP_NETLIST  ?= $(TOP)/10_final.v
+SCAN_FULL         ?=
+SCAN_SHIFT = python3 scripts/scan_shift.py
+SCAN_CASE  = build/scan_shift/case
+
+scan-shift-tile: $(SCAN_TILE_NETLIST)
+	$(SCAN_SHIFT) --full hayle_tile $(SCAN_TILE_NETLIST)
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	$(SCAN_SHIFT) $(SCAN_FULL) hayle_gemm $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+
+# The check must fail on a tile with one chain link cut, and on one with a
+# flop held out of shift.
+scan-shift-case: $(SCAN_TILE_NETLIST)
+	@mkdir -p $(SCAN_CASE)
+	sed -f tests/cases/scan_shift_bad_link.sed $(SCAN_TILE_NETLIST) > $(SCAN_CASE)/bad_link.v
+	! $(SCAN_SHIFT) hayle_tile $(SCAN_CASE)/bad_link.v --work $(SCAN_CASE)/link > $(SCAN_CASE)/link.log
+	grep -q "^FAIL hayle_tile chain [0-9]*: net .* feeds 0 scan inputs" $(SCAN_CASE)/link.log
+	sed -f tests/cases/scan_shift_bad_enable.sed $(SCAN_TILE_NETLIST) > $(SCAN_CASE)/bad_enable.v
+	! $(SCAN_SHIFT) hayle_tile $(SCAN_CASE)/bad_enable.v --work $(SCAN_CASE)/enable > $(SCAN_CASE)/enable.log
+	grep -q "^FAIL hayle_tile chain [0-9]*: X/Z at cycle" $(SCAN_CASE)/enable.log
+	@echo "scan shift fails on both bad tiles, as it must"
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-case
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -157,7 +270,6 @@ ci:
 # Layout pictures
 # ----------------------------------------------------------------------------
 PICTURES = build/pictures
-KLAYOUT ?= klayout
 
 $(PICTURES)/%.png: $(BUILD)/%/6_place.odb scripts/dump_boxes.py scripts/draw_boxes.py
 	@mkdir -p $(PICTURES)

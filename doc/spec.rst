@@ -264,7 +264,9 @@ the other one by a synchronizer that asserts at once and releases after two
 edges, built from the kit's asynchronous-reset flip-flops, followed by two
 retiming flip-flops. The logic and the stream ports that it gates therefore
 change on a clock edge. Every flip-flop outside the synchronizers has a
-synchronous reset. In test mode the pins act directly. A reset must be held
+synchronous reset. Each tile registers its reset port once more, because
+the port keeps only the spine-port budget of half a period, so a tile
+enters and leaves reset one cycle after its spine tap. In test mode the pins act directly. A reset must be held
 low for at least 20 ns with both clocks running. The entry and release
 edges, the derivation of that length and the effect of each reset alone
 are given in the Hayle-GEMM interface, section 6.
@@ -283,10 +285,12 @@ chain, and ``scan_en`` and ``test_mode`` are constant in each mode.
 Scan is full. Every flip-flop except the asynchronous stages of the reset
 synchronizers has a scan twin, and the SRAMs are covered by memory BIST.
 Chains are planned at 450 flip-flops or fewer against the limit of 500.
-Each chain stays inside one clock domain. Where a chain passes from one
-clock branch to another, such as from the output of one clock gate to
-another, a lockup latch is placed between the two flip-flops at stitching.
-The chains are listed in the following table.
+Each chain stays inside one clock domain, and every flip-flop on it takes
+the rising edge, so no chain needs a lockup latch. The skew between two
+branches of one tree, such as the outputs of two clock gates, is covered by
+hold repair, because the flow times the shift paths with the functional
+clocks. No chain ends on the first stage of a synchronizer. The chains are
+listed in the following table.
 
 =========  ======  ============  ====================  ============
 Level      Chains  Scan ports    Flip-flops            Per chain
@@ -380,8 +384,12 @@ east   AHB-Lite, ``irq``, scan and test ports, with     M4     291
 
 The core clock tree runs as a trunk along the spine from the west edge,
 with a tap to each tile's clock pin at the middle of its spine edge and to
-each SRAM column. It is balanced against the tiles' own insertion delay.
-The fabric tree stays at the east end. The top routes signals on M1 to M7,
+each SRAM column. It is balanced against the tiles' own insertion delay,
+which the tile's timing views carry. The SRAM clock pins are left off the
+tree while it is built and then joined to the nearest leaf of the spine's
+register tree that no clock gate drives, so an SRAM is clocked with the
+registers around it instead of with the tiles. The fabric tree stays at the
+east end. Clock buffers are LVT, so the SLVT share goes to data paths. The top routes signals on M1 to M7,
 using M6 over the tiles only in the kept bands, and carries power on M8
 and M9.
 
@@ -411,6 +419,12 @@ top    1.8%        11.3 mV     the bump sites only, each over its 16 um pad on
 tile   0.6%        3.8 mV      only where the top's M7 straps cross its M6 pins
 total  2.4%        15.1 mV     (3% = 18.9 mV at 1.25 times the virus power)
 =====  ==========  ==========  ================================================
+
+The feed points are written into the sign-off settings of both levels by
+``scripts/feed_points.tcl``, which reads the two power grids. The tile is
+fed at 60 points a rail, where the four M7 straps of each net cross the
+tile's 15 M6 straps of that net. The top is fed at three points 6 um apart
+on the M9 strap under each of the 28 bumps of each net.
 
 Feeding the tile only at the M7 crossings counts the drop along its M6
 straps between those vias in the tile. That drop grows with the square of

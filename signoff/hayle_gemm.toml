@@ -2,7 +2,7 @@
 # hayle_gemm.toml
 # Sign-off configuration of the engine top level
 # ======================================================================
-include = "signoff/hayle_gemm.limits.toml"
+include = ["signoff/hayle_gemm.limits.toml", "signoff/hayle_gemm.feeds.toml"]
 design  = "design.json"
 
 # ---- modes
@@ -113,8 +113,8 @@ load_ff = 4.0
 # ---- build products
 [files]
 synth = "build/flow/hayle_gemm/1_synth.v"
-odb   = "build/flow/hayle_gemm/6_final.odb"
-gds   = "build/flow/hayle_gemm/6_final.gds"
+odb   = "build/flow/hayle_gemm/10_final.odb"
+gds   = "build/flow/hayle_gemm/10_final.gds"
 
 # ---- macros
 [[macro]]
@@ -127,8 +127,37 @@ name = "fakeram_256x64"
 [[macro]]
 name = "hayle_tile"
 lef  = "build/flow/hayle_tile/views/hayle_tile.lef"
-gds  = "build/flow/hayle_tile/6_final.gds"
+gds  = "build/flow/hayle_tile/10_final.gds"
 lib  = { slow = "build/flow/hayle_tile/views/hayle_tile_slow.lib", typical = "build/flow/hayle_tile/views/hayle_tile_typical.lib", fast = "build/flow/hayle_tile/views/hayle_tile_fast.lib" }
+
+# ---- clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each reset pin reaches only its two synchronizers, one in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_crossing.start_request", "u_control.u_crossing.start_ack",
+          "u_control.u_crossing.end_request", "u_control.u_crossing.end_ack",
+          "u_control.u_crossing.bist_start_request", "u_control.u_crossing.bist_start_ack",
+          "u_control.u_crossing.bist_end_request", "u_control.u_crossing.bist_end_ack",
+          "u_control.u_crossing.layer_active_held", "u_control.u_crossing.bist_active_held"]
+reason = "requests, acknowledges and busy levels of the four-phase handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_registers.config_groups", "u_control.u_registers.config_strips",
+          "u_control.u_registers.config_code_bits", "u_control.u_registers.config_outlier_count",
+          "u_control.u_registers.config_outlier_index"]
+reason = "layer configuration, held by the refusal of writes until the core acknowledges the start, and captured by the core on the synchronized start request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_crossing.fabric_layer_aborted", "u_control.u_crossing.fabric_order_error",
+          "u_control.u_crossing.fabric_frame_error", "u_control.u_crossing.fabric_bist_failed"]
+reason = "end status, held by the core from its end request until the acknowledge, and captured by the fabric on the synchronized request"
 
 # ---- scan
 [[inserted]]

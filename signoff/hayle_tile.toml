@@ -2,7 +2,7 @@
 # hayle_tile.toml
 # Sign-off configuration of the hardened tile
 # ======================================================================
-include = "signoff/hayle_tile.limits.toml"
+include = ["signoff/hayle_tile.limits.toml", "signoff/hayle_tile.feeds.toml"]
 design  = "designs/hayle_tile.json"
 
 # ---- modes
@@ -29,8 +29,8 @@ load_ff   = 4.0
 # ---- build products
 [files]
 synth = "build/flow/hayle_tile/1_synth.v"
-odb   = "build/flow/hayle_tile/6_final.odb"
-gds   = "build/flow/hayle_tile/6_final.gds"
+odb   = "build/flow/hayle_tile/10_final.odb"
+gds   = "build/flow/hayle_tile/10_final.gds"
 
 # ---- scan
 [[inserted]]

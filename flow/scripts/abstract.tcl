@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Early tile abstract and timing view of one corner
+# Tile abstract and timing view of one corner
 # ============================================================================
 # Views are written one corner a session, from the constraints without a
 # driving cell, because with several corners loaded every view gets the slow
@@ -10,8 +10,11 @@ source flow/scripts/load.tcl
 
 set corner $::env(CORNER)
 set ::env(SDC_VIEWS) 1
-open_stage 6_place $corner
-estimate_parasitics -placement
+open_stage 10_final $corner
+read_spef $build/10_final.spef
+set ::clock_tree_built 1
+read_sdc [file normalize constraints/$level.sdc]
+set_propagated_clock [all_clocks]
 
 file mkdir $build/views
 write_timing_model -library_name hayle_tile_$corner -cell_name hayle_tile \

@@ -25,6 +25,27 @@ proc read_libraries {corner} {
     }
 }
 
+# ---- slow and fast corners together
+# Repair after the clock tree sees setup at SS and hold at FF in one session.
+proc read_corner_libraries {} {
+    global platform level tile_views
+    define_corners slow fast
+    foreach corner {slow fast} {
+        set tag [dict get {slow SS fast FF} $corner]
+        foreach vt {L R SL} {
+            foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+                read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release.lib.gz
+            }
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+        }
+        if {$level eq "hayle_gemm"} {
+            read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+            read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+            read_liberty -corner $corner $tile_views/hayle_tile_$corner.lib
+        }
+    }
+}
+
 proc read_physical {} {
     global platform level tile_views
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -49,7 +70,11 @@ proc set_parasitics {} {
 # ---- one stage's database, ready for timing
 proc open_stage {name {corner slow}} {
     global build level
-    read_libraries $corner
+    if {$corner eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries $corner
+    }
     read_db $build/$name.odb
     set_parasitics
     read_sdc [file normalize constraints/$level.sdc]
