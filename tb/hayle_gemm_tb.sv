@@ -968,7 +968,11 @@ module hayle_gemm_tb;
     wait (pulses_running == 0);
   endtask
 
+  // The design's assertions are held off until the power-on reset has
+  // passed the synchronizers, because a netlist starts from a random state
+  // in which their reset guards can read as released.
   task automatic power_on_reset();
+    $assertoff;
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     expect_idle  = 1'b1;
@@ -977,6 +981,7 @@ module hayle_gemm_tb;
     #(0.7);
     fabric_rst_n = 1'b1;
     wait_fabric(10);
+    $asserton;
     reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "after power-on reset");
   endtask
 
