@@ -88,12 +88,14 @@ $(eval $(call stage,hayle_tile,7_cts,$(TILE)/6_place.odb,flow/scripts/cts.tcl))
 $(eval $(call stage,hayle_tile,8_grt,$(TILE)/7_cts.odb,flow/scripts/global_route.tcl))
 $(eval $(call stage,hayle_tile,9_route,$(TILE)/8_grt.odb,flow/scripts/route.tcl))
 $(eval $(call stage,hayle_tile,10_final,$(TILE)/9_route.odb,flow/scripts/final.tcl))
+$(eval $(call stage,hayle_tile,11_eco,$(TILE)/10_final.odb,flow/scripts/eco.tcl))
 
-# The views come from the routed tile and its extracted parasitics.
+# The views come from the routed tile after its ECO and from its extracted
+# parasitics.
 TILE_VIEWS = $(TILE)/views/hayle_tile.lef $(TILE)/views/hayle_tile_slow.lib \
 	$(TILE)/views/hayle_tile_typical.lib $(TILE)/views/hayle_tile_fast.lib
 
-$(TILE)/views.sum: $(TILE)/10_final.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/hayle_tile.sdc FORCE
+$(TILE)/views.sum: $(TILE)/11_eco.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/hayle_tile.sdc FORCE
 	$(fingerprint)
 
 $(TILE_VIEWS) &: $(TILE)/views.sum
@@ -108,10 +110,11 @@ $(eval $(call stage,hayle_gemm,3_floorplan,$(TOP)/2_scan.odb,flow/hayle_gemm/flo
 $(eval $(call stage,hayle_gemm,4_pdn,$(TOP)/3_floorplan.odb,flow/hayle_gemm/pdn.tcl))
 $(eval $(call stage,hayle_gemm,5_global_place,$(TOP)/4_pdn.odb,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call stage,hayle_gemm,6_place,$(TOP)/5_global_place.odb,flow/scripts/place.tcl))
-$(eval $(call stage,hayle_gemm,7_cts,$(TOP)/6_place.odb,flow/scripts/cts.tcl))
+$(eval $(call stage,hayle_gemm,7_cts,$(TOP)/6_place.odb,flow/scripts/cts.tcl flow/hayle_gemm/clock.tcl))
 $(eval $(call stage,hayle_gemm,8_grt,$(TOP)/7_cts.odb,flow/scripts/global_route.tcl))
 $(eval $(call stage,hayle_gemm,9_route,$(TOP)/8_grt.odb,flow/scripts/route.tcl))
 $(eval $(call stage,hayle_gemm,10_final,$(TOP)/9_route.odb,flow/scripts/final.tcl))
+$(eval $(call stage,hayle_gemm,11_eco,$(TOP)/10_final.odb,flow/scripts/eco.tcl))
 
 # ----------------------------------------------------------------------------
 # GDS (KLayout)
@@ -128,20 +131,20 @@ GDS_LEFS_hayle_tile = $(CELL_LEFS)
 GDS_LEFS_hayle_gemm = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE)/views/hayle_tile.lef
 GDS_IN_hayle_tile   = $(CELL_GDS)
-GDS_IN_hayle_gemm   = $(CELL_GDS) $(TILE)/10_final.gds
+GDS_IN_hayle_gemm   = $(CELL_GDS) $(TILE)/11_eco.gds
 
-$(BUILD)/%/10_final.gds: $(BUILD)/%/10_final.odb $$(GDS_IN_$$*)
+$(BUILD)/%/11_eco.gds: $(BUILD)/%/11_eco.odb $$(GDS_IN_$$*)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
 		--lef-files $(GDS_LEFS_$*) --reference-dir $(@D)
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* \
-		-rd in_def=$(@D)/10_final.def -rd in_files="$(GDS_IN_$*)" \
+		-rd in_def=$(@D)/11_eco.def -rd in_files="$(GDS_IN_$*)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/10_gds.log 2>&1 \
 		|| (tail -20 $(@D)/logs/10_gds.log; exit 1)
 
-tile: $(TILE)/10_final.gds $(TILE_VIEWS)
-top:  $(TOP)/10_final.gds
+tile: $(TILE)/11_eco.gds $(TILE_VIEWS)
+top:  $(TOP)/11_eco.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -165,8 +168,23 @@ check-floorplan-case: $(TILE)/6_place.odb
 early-tile: $(TILE)/6_place.odb
 	signoff run signoff/hayle_tile.toml --early $(TILE)/6_place.odb
 
-early-top: $(TOP)/1_synth.v $(TILE_VIEWS)
-	signoff run signoff/hayle_gemm.toml --early $(TOP)/1_synth.v
+# The early check of the top reads the tile's early views, written from the
+# placed tile, so that CI needs no routed tile.
+EARLY_VIEWS = $(TILE)/early_views/hayle_tile.lef $(TILE)/early_views/hayle_tile_slow.lib \
+	$(TILE)/early_views/hayle_tile_typical.lib $(TILE)/early_views/hayle_tile_fast.lib
+
+$(TILE)/early_views.sum: $(TILE)/6_place.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/hayle_tile.sdc FORCE
+	$(fingerprint)
+
+$(EARLY_VIEWS) &: $(TILE)/early_views.sum
+	@mkdir -p $(TILE)/early_views $(TILE)/logs
+	for corner in slow typical fast; do \
+		$(call STAGE_ENV,hayle_tile) EARLY=1 CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl \
+			> $(TILE)/logs/6_early_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+early-top: $(TOP)/1_synth.v $(EARLY_VIEWS)
+	signoff run signoff/hayle_gemm.toml --early $(TOP)/1_synth.v -D tile_views=$(TILE)/early_views
 
 ci-flow: $(TILE)/6_place.odb
 	$(call STAGE_ENV,hayle_tile) $(OPENROAD) flow/scripts/check_flow.tcl
@@ -223,10 +241,10 @@ four-state-case:
 
 # Scan shift through every chain of the final netlists. The top's run keeps
 # only the logic that drives the shift, and SCAN_FULL=--full takes it all.
-$(BUILD)/%/10_final.v: $(BUILD)/%/10_final.odb ;
+$(BUILD)/%/11_eco.v: $(BUILD)/%/11_eco.odb ;
 
-SCAN_TILE_NETLIST ?= $(TILE)/10_final.v
-SCAN_TOP_NETLIST  ?= $(TOP)/10_final.v
+SCAN_TILE_NETLIST ?= $(TILE)/11_eco.v
+SCAN_TOP_NETLIST  ?= $(TOP)/11_eco.v
 SCAN_FULL         ?=
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SCAN_CASE  = build/scan_shift/case

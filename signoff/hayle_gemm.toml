@@ -5,6 +5,11 @@
 include = ["signoff/hayle_gemm.limits.toml", "signoff/hayle_gemm.feeds.toml"]
 design  = "design.json"
 
+# ---- tile views
+# The early check of the top reads the tile's early views instead.
+[vars]
+tile_views = "build/flow/hayle_tile/views"
+
 # ---- modes
 [[mode]]
 name = "func"
@@ -113,8 +118,8 @@ load_ff = 4.0
 # ---- build products
 [files]
 synth = "build/flow/hayle_gemm/1_synth.v"
-odb   = "build/flow/hayle_gemm/10_final.odb"
-gds   = "build/flow/hayle_gemm/10_final.gds"
+odb   = "build/flow/hayle_gemm/11_eco.odb"
+gds   = "build/flow/hayle_gemm/11_eco.gds"
 
 # ---- macros
 [[macro]]
@@ -126,9 +131,9 @@ name = "fakeram_256x64"
 # The hardened tile, signed off at its own level on the same GDS and RTL
 [[macro]]
 name = "hayle_tile"
-lef  = "build/flow/hayle_tile/views/hayle_tile.lef"
-gds  = "build/flow/hayle_tile/10_final.gds"
-lib  = { slow = "build/flow/hayle_tile/views/hayle_tile_slow.lib", typical = "build/flow/hayle_tile/views/hayle_tile_typical.lib", fast = "build/flow/hayle_tile/views/hayle_tile_fast.lib" }
+lef  = "$tile_views/hayle_tile.lef"
+gds  = "build/flow/hayle_tile/11_eco.gds"
+lib  = { slow = "$tile_views/hayle_tile_slow.lib", typical = "$tile_views/hayle_tile_typical.lib", fast = "$tile_views/hayle_tile_fast.lib" }
 
 # ---- clock-domain crossings
 [[crossing]]

@@ -29,8 +29,17 @@ load_ff   = 4.0
 # ---- build products
 [files]
 synth = "build/flow/hayle_tile/1_synth.v"
-odb   = "build/flow/hayle_tile/10_final.odb"
-gds   = "build/flow/hayle_tile/10_final.gds"
+odb   = "build/flow/hayle_tile/11_eco.odb"
+gds   = "build/flow/hayle_tile/11_eco.gds"
+
+# ---- test controls
+# The tile holds no reset synchronizer and no other test bypass, so it
+# reads no test_mode. The port stays so that every level has the same
+# test controls, and the top ties all tiles to its own pin.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer or other logic that test mode bypasses"
 
 # ---- scan
 [[inserted]]

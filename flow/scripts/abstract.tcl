@@ -8,17 +8,27 @@
 suppress_message STA 1212
 source flow/scripts/load.tcl
 
+# EARLY=1 writes the early views from the placed tile with estimated
+# parasitics and an ideal clock, for checks of the top before the tile is
+# routed.
 set corner $::env(CORNER)
+set early  [expr {[info exists ::env(EARLY)] && $::env(EARLY)}]
+set views  [expr {$early ? "$build/early_views" : "$build/views"}]
 set ::env(SDC_VIEWS) 1
-open_stage 10_final $corner
-read_spef $build/10_final.spef
-set ::clock_tree_built 1
-read_sdc [file normalize constraints/$level.sdc]
-set_propagated_clock [all_clocks]
+if {$early} {
+    open_stage 6_place $corner
+    estimate_parasitics -placement
+} else {
+    open_stage 11_eco $corner
+    read_spef $build/11_eco.spef
+    set ::clock_tree_built 1
+    read_sdc [file normalize constraints/$level.sdc]
+    set_propagated_clock [all_clocks]
+}
 
-file mkdir $build/views
+file mkdir $views
 write_timing_model -library_name hayle_tile_$corner -cell_name hayle_tile \
-    $build/views/hayle_tile_$corner.lib
+    $views/hayle_tile_$corner.lib
 
 # ============================================================================
 # Abstract
@@ -73,5 +83,5 @@ if {$corner eq "slow"} {
         odb::dbObstruction_create $block [$tech findLayer M6] 0 $low $width $height
     }
 
-    write_abstract_lef -bloat_factor 0 $build/views/hayle_tile.lef
+    write_abstract_lef -bloat_factor 0 $views/hayle_tile.lef
 }

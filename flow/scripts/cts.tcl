@@ -58,7 +58,12 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # LVT buffers keep the SLVT share for data paths. Clock wires are estimated
 # on M5, as the tree is routed on M4 to M6.
+# A level's own clock.tcl may add tree options and a balancing step.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_options {}
+if {[file exists flow/$level/clock.tcl]} {
+    source flow/$level/clock.tcl
+}
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis \
@@ -67,7 +72,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$tree_options
 
 # ---- SRAMs on the register tree
 # Each SRAM takes the leaf net nearest to its clock pin among those that
@@ -123,6 +129,11 @@ set ::clock_tree_built 1
 read_sdc [file normalize constraints/$level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ---- balancing of the level's own
+if {[info procs balance_level] ne ""} {
+    balance_level
+}
 report_clock_skew -digits 1 > $reports/7_cts_skew.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -134,12 +145,14 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
 # ============================================================================
 # Repair
 # ============================================================================
-# Hold gets 6 ps of margin, because flat timing reads the tile's hold 4 to
-# 6 ps worse than the tile alone.
+# Hold gets 6 ps of margin in the tile, because flat timing reads the
+# tile's hold 4 to 6 ps worse than the tile alone. The top's own registers
+# need none.
+set hold_margin [dict get {hayle_tile 6 hayle_gemm 0} $level]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -max_passes 5
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,7 @@ read_sdc [file normalize constraints/$level.sdc]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
+set hold_margin [dict get {hayle_tile 6 hayle_gemm 0} $level]
 file mkdir $reports
 
 # ============================================================================
@@ -42,7 +43,7 @@ global_route -end_incremental -congestion_report_file $reports/8_congestion_desi
 
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes 5
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt

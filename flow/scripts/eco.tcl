@@ -1,0 +1,153 @@
+# ============================================================================
+# eco.tcl
+# Slew, capacitance and timing repair on the routed database
+# ============================================================================
+# Repair after routing works on extracted parasitics. Only the nets of new,
+# resized or moved cells lose their wires and are routed again.
+suppress_message STA 1212
+source flow/scripts/load.tcl
+
+open_stage 10_final both
+set_flow_dont_use
+set ::clock_tree_built 1
+read_sdc [file normalize constraints/$level.sdc]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/10_final.spef
+}
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set top_layer [dict get {hayle_tile M6 hayle_gemm M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_eco_before.txt
+report_worst_slack -max -digits 1 >> $reports/11_eco_before.txt
+report_worst_slack -min -digits 1 >> $reports/11_eco_before.txt
+
+# ---- cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+remove_fillers
+global_route -start_incremental
+
+# ---- output ports behind a buffer
+# Stitching joins the last flop of each chain straight to its scan output,
+# after the ports were buffered. Every output port without a buffer gets
+# one beside its driver.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set name "[regsub -all {[\[\]]} [$bterm getName] _]port_buffer"
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set output [odb::dbNet_create $block $name]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+repair_design
+repair_timing -setup -max_passes 3
+repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+detailed_placement
+
+# ---- nets to route again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "[dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
+
+# The router can stop on a pin of an untouched net that has lost its access
+# point to a new neighbour (DRT-1231). That net loses its wires too, and
+# routing starts again. The pin is read from the stage's log.
+set log $build/logs/11_eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+    if {$attempt > 4 || [llength $pins] == 0} {
+        error $message
+    }
+    set name [lindex $pins end]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        error "DRT-1231 on $name, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        puts "routing again without the wires of [$net getName]"
+    }
+}
+
+# ============================================================================
+# Filler and hand-off files
+# ============================================================================
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+save_stage 11_eco
+write_def $build/11_eco.def
+
+set physical {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $build/11_eco.v
+
+# ---- routed timing at SS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/11_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/11_eco.spef
+}
+report_worst_slack -max -digits 1 > $reports/11_eco_slack.txt
+report_worst_slack -min -digits 1 >> $reports/11_eco_slack.txt
+report_tns -digits 1 >> $reports/11_eco_slack.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $reports/11_eco_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 >> $reports/11_eco_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_eco_electrical.txt
+puts [exec cat $reports/11_eco_slack.txt]
