@@ -191,9 +191,168 @@ check took 637 s and caught 23 of 30 over all modules and 19 of 20 in
 control logic after the RTL change of section 5. The tile's flow gave
 exactly the figures of tile-place-1 with six threads in place of eight.
 
-8 Not run
-=========
+8 tile-route-1: tile clock tree, routing and GDS
+================================================
 
-Clock-tree synthesis, routing, GDS, parasitic extraction, every timing
-check at the fast corner, gate-level simulation, equivalence, crossings,
-power, IR drop, DRC and LVS have not been run at either level.
+The first clock tree of the tile left the lane clock gates' enables 47 ps
+short at SS. The path ran from the reset port, which keeps only the
+spine-port budget of 450 ps, through a buffer tree of 111 loads into the
+enable of ``u_shadow_gate``, whose clock arrives 160 ps before the
+flip-flops' own::
+
+    450.0  729.2 v input external delay
+           1000.3   data arrival time
+            953.5   data required time
+            -46.8   slack (VIOLATED)
+
+The tile now registers its reset once more (``reset_q``), so the port
+drives one flip-flop and the enables start from a register. The bench
+passed unchanged. With that change the tile reached the figures listed in
+the following table (SS, 7 threads for the clock tree and global route,
+12 for detailed routing).
+
+========================  ==============  ==========  ==========  ===========
+Stage                     Setup WNS (ps)  Hold (ps)   Cells       Other
+========================  ==============  ==========  ==========  ===========
+clock tree, repaired      +13.2           +5.9        29,995      2,760 hold buffers
+global route, repaired    +9.8            +6.0        30,123      0 overflow, 33.7% of tracks
+detailed route, RCX       -1.1            +9.5        30,123      0 DRC markers, 24 min
+========================  ==============  ==========  ==========  ===========
+
+Most hold buffers sit on scan links (1,647 end at an SI pin): the flow
+times shift paths with the functional clock, and every link needs the
+10 ps hold uncertainty and the 6 ps hold margin on top of the SDFH hold
+time. The first detailed route was lost because filler placement failed
+with ``DPL-0050 No fillers found for SLVTN``. Routing now saves its
+database first, and the final stage places filler of all three Vt
+flavours, without decaps, since decaps added after routing can break
+spacing to the wires. The first final report also read no parasitics,
+because ``extract_parasitics`` does not annotate the timer: the SPEF is now
+read back. The picture below shows the routed tile of 78.6 x 86.4 um
+(metals M3 to M6, drawn from its GDS).
+
+.. image:: tile-route-1.png
+   :width: 300
+
+9 tile-signoff-1: first sign-off run of the tile
+================================================
+
+``signoff run signoff/hayle_tile.toml`` ran on the routed tile before its
+ECO (``10_final``) in 42 minutes on three cores. It ended SIGNOFF FAIL. The
+checks that failed are listed in the following table.
+
+===========  ==========================================================  ==============================
+Check        What failed                                                 Cause and fix
+===========  ==========================================================  ==============================
+structure    ``test_mode`` is an unread input                            the tile has no bypass; listed under [[allow]]
+slack        setup at SS -1.1 ps, one endpoint                           ECO
+electrical   160 pins over the 320 ps slew limit at SS; 10 scan outputs  ECO: repair_design on routed
+             meet logic with no buffer                                   parasitics, buffers on the ports
+ir           VDD 18.5% (116 mV), VSS 6.2% (39 mV), against 0.6%          see below
+gatesim      all 24 netlist runs stop at time 0 on an assertion of       the bench now holds assertions
+             ``hayle_crossing`` from a random start                      off until the first reset passed
+record       no row in ``runs/signoff.csv``                              runs with ``--record``
+===========  ==========================================================  ==============================
+
+Every other check passed: lock, design, bench, coverage, mutants (tile
+level), placement, size, crossings, grid, routing, DRC, LVS (metal traced
+to the cells' pins, since the kit has no LVS deck), equivalence with the
+synthesized netlist and with the RTL, parasitics, corners, clocks,
+constraints and exceptions. The run's figures include a clock skew of
+32.6 ps and a latency of 243 ps at SS, port skew of 13.8 ps, hold slack of
++2.8 ps at FF, 8.14 mW of virus power and 62.5% utilization.
+
+The drop is local. The median pin sees 0.6 mV, and 949 VDD pins above the
+0.6% bound all sit in the three top rows at the spine edge, with the worst
+at (38.4, 85.9) um. The M5 straps stop short of the pin strip on that edge,
+so the top rail has 3 via stacks instead of 15, and the spine-edge input
+buffers of those rows draw their current along 0.018 um M1 and M2 rails.
+The fix is in the floorplan (keep the rows under the pin strip free, or
+give them their own M5 reach), which needs the tile to be placed and
+routed again. It is open.
+
+10 top-bench-2: bench, mutants and the project's own simulations
+================================================================
+
+The bench gained reset-latency checks and a test-mode reset run (inside
+the twelve runs), written against the interface document's reset edges.
+``signoff run --only mutants`` then caught 24 of 30 mutants over all
+modules (80%, 26 needed) and 19 of 20 in control logic, one more than
+before (the core copy of the fabric reset passed straight through its
+test bypass). Coverage stayed at 99.7% of lines and 98.5% of branches. The
+six survivors are listed in ``signoff/pending``. For each, the reasoning
+behind the run found no port-visible difference within the specification:
+the partial memory's strip address is offset alike for reads and writes,
+the seed lane compare shifts a take by a cycle that no result shows, two
+clock-gate enables differ only during reset in entries written before use,
+held read-data bit 74 belongs to a pair that is always taken from the
+SRAM output directly, and a synchronizer reset value differs only under
+clocking that the specification does not allow. No proof was found for
+any of them within the command's time.
+
+The bench now holds the design's assertions off until the power-on reset
+has passed the synchronizers (section 9), and all twelve runs passed again
+on RTL in 200 s of two cores (``--only bench``).
+
+The four-state simulation (``make four-state``, Icarus 13) holds every
+input unknown except the test controls, applies both resets for 20 ns and
+checks every control output in each of 600 core and 225 fabric cycles
+after release. It passed, and ``make four-state-case`` saw it fail on a
+result unit whose ``tlast`` register has no reset. The bench forces the
+retiming flip-flops of the reset synchronizers to 0 at power-up, because
+Icarus takes an unknown reset in ``if (!rst_n)`` as released, and a
+register whose reset is only ever tested in an ``if`` (``ctrl_wait`` of the
+register block, for one) can therefore still hide a missing reset.
+
+The scan shift check (``make scan-shift-tile``) traced the ten chains of
+the routed tile's netlist (4,404 scan flip-flops, longest 441) and shifted
+505 cycles through all of them without a mismatch in 66 s. It failed, as
+it must, on a copy with one link cut and on one with a flip-flop held out
+of shift (``make scan-shift-case``). It has not run on a final top.
+
+12 top-route-1: top clock tree and global route
+===============================================
+
+The top was taken on from its placement of this session (59,224 cells,
+setup +19.8 ps at SS with ideal clocks), which was made on the views of the
+routed tile before its ECO. The first tree gave a setup slack of
+-4,168 ps, because the early tile view still had an unbuffered clock pin
+of 864 fF. With the routed tile's views (9.9 fF) three faults remained.
+They are listed in the following table with their fixes.
+
+=====================================================  ======================================================
+Seen after the tree (SS)                               Cause and fix
+=====================================================  ======================================================
+``core_rst_n`` to the result unit's clock-gate         the flow leaves ``test_mode`` free, so the pin reached
+enables, -320 ps against the 937.5 ps bound            every register through the synchronizer bypass at the
+                                                       core period; in the flow that bound is now the shift
+                                                       period, in sign-off modes it stays one core period
+tiles' flip-flops at 452 ps, spine registers at 504 ps the tree builder puts the tiles and the 63 clock gates
+(means)                                                on one macro tree and balances the registers against
+                                                       the gated branches; two BUFx4 in front of every tile's
+                                                       clock pin bring the tiles to 504 ps
+spine registers spread from 409 to 598 ps              gated and free branches are not balanced; not fixed
+=====================================================  ======================================================
+
+The spread inside the spine then cost 15,687 hold buffers (19,876 with a
+6 ps hold margin in the first try), mostly on scan links between gated and
+free branches, and the top grew to 76,882 cells. Repair left setup at
+-51.7 ps (the outlier queue's clock-gate enables, driven from
+``u_sequencer/layer_abort``) and hold at -85.6 ps. The builder's
+``-balance_levels`` option, tried for the spread, is obsolete in this
+OpenROAD (``CTS-0132``) and changed nothing. Global routing of that
+database needed its extra iterations to remove overflow and had not ended
+when the session's time ran out, so the top has no detailed route, GDS or
+sign-off run yet. The next run must balance the gated branches against the
+free ones (own clock-gate placement or a tree built with the gated nets
+listed) before hold repair, which should also remove most of the hold
+buffers.
+
+13 Not run
+==========
+
+The top has no detailed route, GDS, extraction, sign-off run, flat timing
+or scan shift on its final netlist. The tile's own checks of the
+specification's targets that the sign-off command does not make
+(``scripts/check_targets.tcl``) and flat timing across the hierarchy
+(``scripts/flat_timing.tcl``) need the final top and have not run on it.
