@@ -212,10 +212,10 @@ feed-points: $(TOP)/4_pdn.odb $(TILE)/4_pdn.odb
 SIGNOFF_JOBS ?= 8
 
 signoff-tile: tile
-	signoff run signoff/hayle_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/hayle_tile
+	signoff run signoff/hayle_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/hayle_tile
 
 signoff-top: top
-	signoff run signoff/hayle_gemm.toml -j $(SIGNOFF_JOBS) --out build/signoff/hayle_gemm
+	signoff run signoff/hayle_gemm.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/hayle_gemm
 
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory own-checks
@@ -268,6 +268,39 @@ scan-shift-case: $(SCAN_TILE_NETLIST)
 	@echo "scan shift fails on both bad tiles, as it must"
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-case
+
+# Targets that the sign-off command does not measure, on the final layouts.
+# The tile's skew is read from the tile's sign-off run.
+TARGETS = openroad -no_splash -no_init -exit scripts/check_targets.tcl
+
+check-targets-tile: $(TILE)/11_eco.odb
+	LEVEL=hayle_tile ODB=$(TILE)/11_eco.odb $(TARGETS)
+
+check-targets-top: $(TOP)/11_eco.odb $(TILE)/11_eco.odb
+	LEVEL=hayle_gemm ODB=$(TOP)/11_eco.odb TILE_ODB=$(TILE)/11_eco.odb $(TARGETS)
+
+# The check must fail on a tile with a third of its logic in SLVT and a
+# tall outline.
+check-targets-case: $(TILE)/11_eco.odb
+	@mkdir -p build/targets/bad
+	ODB=$(TILE)/11_eco.odb COPY=build/targets/bad/hayle_tile.odb \
+		openroad -no_splash -no_init -exit tests/cases/targets_bad_tile.tcl > build/targets/bad/make_tile.log 2>&1
+	! LEVEL=hayle_tile ODB=build/targets/bad/hayle_tile.odb $(TARGETS) > build/targets/bad/tile.log 2>&1
+	grep -q "^FAIL slvt_share" build/targets/bad/tile.log
+	grep -q "^FAIL outline" build/targets/bad/tile.log
+	@echo "target check fails on the bad tile, as it must"
+
+# Flat timing of the whole hierarchy from both levels' sign-off runs, one
+# mode and corner a session.
+flat-timing:
+	for mode in func shift; do for corner in slow fast; do \
+		MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl || exit 1; \
+	done; done
+
+own-checks: four-state four-state-case scan-shift-tile scan-shift-top scan-shift-case \
+	check-targets-tile check-targets-top check-targets-case flat-timing
+
+.PHONY: check-targets-tile check-targets-top check-targets-case flat-timing
 
 # ----------------------------------------------------------------------------
 # Continuous integration

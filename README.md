@@ -84,14 +84,28 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/hayle_gemm.toml --only lock,design,bench,coverage,mutants`,
 takes the tile through synthesis, scan, floorplan, power grid and global
 placement with the flow's own checks, runs `signoff run --early` on both
-levels and holds the placed tile and the flow settings to the floorplan
-and scan targets. Other targets:
+levels (the top with the tile's early views), runs the four-state
+simulation with its bad case, and holds the placed tile and the flow
+settings to the floorplan and scan targets. Other targets are listed in
+the following table.
 
 | Target | Result |
 |---|---|
-| `make tile` | tile placed, with its early abstract and timing views |
-| `make top` | top placed on the tile's early views |
-| `make pictures` | layout pictures under `build/pictures/` |
+| `make tile` | routed tile after its ECO (`11_eco`), GDS, abstract and timing views of three corners |
+| `make top` | top on the routed tile's views, through its ECO to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the tile and then the top, then the own checks |
+| `make four-state`, `make four-state-case` | Icarus reset simulation and its bad case |
+| `make scan-shift-tile`, `make scan-shift-top`, `make scan-shift-case` | scan shift through every chain of the final netlists, and its bad cases |
+| `make check-targets-tile`, `make check-targets-top` | SLVT share, outline, utilization, channels, die height and tile skew on the final layouts |
+| `make feed-points` | IR feed points of both levels, written into `signoff/` |
+| `make pictures` | placement pictures under `build/pictures/` |
+
+The sign-off command does not limit clock-path slew through the SDC here
+(no `set_max_transition -clock_path`), so no clock-slew script of the
+project's own is needed. Flat timing across the hierarchy
+(`scripts/flat_timing.tcl`) reads the final netlists and parasitics of both
+levels' sign-off runs, and has not run because the top has none yet.
 
 `build/` holds every result and may be a link to a cache folder. A stage is
-redone when the content of one of its inputs changes.
+redone when the content of one of its inputs changes. Stages run pinned to
+`CPU_LIST` with `NUM_CORES` threads.
