@@ -215,10 +215,13 @@ module hayle_gemm_tb;
   bit          result_zero_end  = 1'b0;
 
   // ---- checks
+  // The reset counts start three edges back, so that the checks during the
+  // power-on reset wait for three more edges. A netlist starts from a random
+  // state, and its synchronizers take their first edge to clear.
   bit          expect_idle      = 1'b0;
-  int          core_low_edges   = 0;
+  int          core_low_edges   = -3;
   int          core_high_edges  = 1000;
-  int          fabric_low_edges = 0;
+  int          fabric_low_edges = -3;
   int          fabric_high_edges = 1000;
   longint      fabric_rise_cycle = 0;
   int          irq_rises        = 0;
