@@ -11,8 +11,11 @@ Hayle-GEMM run records
 ===========
 
 The runs that decided something are listed in the following table. Slack
-is setup slack at SS with placement parasitics and ideal clocks. Hold,
-overflow and DRC are not measured before clock-tree synthesis and routing.
+is setup slack at SS, with placement parasitics and ideal clocks up to
+placement, with propagated clocks after the clock tree and with extracted
+parasitics after routing. Hold is at FF in sign-off runs and at SS
+otherwise. Hold, overflow and DRC are not measured before clock-tree
+synthesis and routing.
 
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 Run              Stage reached        WNS (ps)   TNS (ps)   Hold    Overflow  DRC    Area
@@ -26,6 +29,13 @@ top-place-3      top placed           +9.3       0          -       -         - 
 ci-1             CI, early top fails  +0.3       0          -       -         -      tile as tile-place-1
 ci-2             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
 ci-3             CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
+tile-route-1     tile routed, GDS     -1.1       -1.1       +9.5    0         0      tile 4,195 um2, 62.5%
+tile-signoff-1   tile sign-off        -1.1       -1.1       +2.8    0         0      as tile-route-1
+top-bench-2      RTL simulation       -          -          -       -         -      -
+tile-eco-1       tile ECO, unrouted   -          -          -       -         -      +10 buffers, +34 hold buffers
+top-route-1      top global route     -51.7      -333.8     -85.6   yes       -      76,882 cells with tiles
+tile-signoff-2   tile sign-off        -1.1       -1.1       +2.8    0         0      as tile-route-1
+ci-4, ci-5       CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -310,6 +320,30 @@ the routed tile's netlist (4,404 scan flip-flops, longest 441) and shifted
 it must, on a copy with one link cut and on one with a flip-flop held out
 of shift (``make scan-shift-case``). It has not run on a final top.
 
+11 tile-eco-1: ECO stage on the routed tile
+===========================================
+
+The ECO stage (``11_eco``) reads the routed tile with its SPEF at SS and
+FF, buffers the ten scan outputs, and repairs on extracted parasitics. In
+this run ``repair_design`` saw 8 nets over the slew limit at the corners
+loaded (the sign-off run counts 160 pins, most of them loads of those
+nets) and buffered them, setup repair swapped one cell's Vt, and hold
+repair added 34 buffers. 359 nets lost their wires and were routed again.
+
+Detailed routing of the ECO did not finish in this session. It stopped
+twice at its second iteration on a scan input next to a new buffer::
+
+    [ERROR DRT-1231] Pin g_lane\[2\].u_lane/drain_bank\[82\]$_SDFF_PP0_/SI does not have access point
+    [ERROR DRT-1231] Pin g_lane\[2\].u_lane/shadow_levels\[92\]$_SDFF_PN0_/SI does not have access point
+
+The stage now catches that stop, removes the wires of every net of the
+pin's cell and routes again. Each attempt took about 25 minutes on five
+threads, because the router's first iteration walks the whole tile, and
+the third attempt was stopped unfinished. The tile's views, GDS and
+sign-off runs therefore still come from ``10_final``. A next run should
+legalize the ECO's new cells with the neighbours of scan inputs kept in
+place, or give the hold buffers padding, so that no access point is lost.
+
 12 top-route-1: top clock tree and global route
 ===============================================
 
@@ -341,18 +375,56 @@ free branches, and the top grew to 76,882 cells. Repair left setup at
 ``u_sequencer/layer_abort``) and hold at -85.6 ps. The builder's
 ``-balance_levels`` option, tried for the spread, is obsolete in this
 OpenROAD (``CTS-0132``) and changed nothing. Global routing of that
-database needed its extra iterations to remove overflow and had not ended
-when the session's time ran out, so the top has no detailed route, GDS or
+database still had overflow after 24 of its 50 extra iterations
+(45 minutes) and was stopped, so the top has no detailed route, GDS or
 sign-off run yet. The next run must balance the gated branches against the
 free ones (own clock-gate placement or a tree built with the gated nets
 listed) before hold repair, which should also remove most of the hold
 buffers.
 
-13 Not run
+13 tile-signoff-2: second sign-off run of the tile
+==================================================
+
+The whole tile run was repeated at the commit that lets the bench's reset
+checks wait at power-on, again on ``10_final``, because the ECO had not
+finished (the configuration was the committed one with its files pointed
+at ``10_final``). It ran in 25 minutes on seven cores with ``--record``,
+which wrote ``runs/signoff.csv``. Its results are listed in the following
+table.
+
+=============  ========================================================
+Result         Checks
+=============  ========================================================
+passed         lock, design, bench, coverage, mutants, gatesim (24 of
+               24 netlist runs), size, structure, equiv, rtl,
+               crossings, placement, grid, routing, drc, lvs,
+               parasitics, corners, clocks, constrained, sdc,
+               exceptions, power
+open           slack (setup -1.1 ps at SS), electrical (slew),
+               ir (VDD 18.5%, VSS 6.2%), all in ``signoff/pending``
+failed         structure, gatesim and record on pending rows under which
+               nothing failed any more; those rows were then removed
+=============  ========================================================
+
+The gate-level runs first stopped at fabric cycle 3 on ``irq high during
+a fabric reset``: a synchronizer of the netlist takes its first clock edge
+to clear from a random start, so the irq register clears one edge later
+than the bench expected at power-on. The bench's reset edge counts now
+start three edges back, which delays only the power-on checks, and the
+netlist runs passed. The target check of the project
+(``scripts/check_targets.tcl``) passed on the same layout: SLVT 17.3% of
+30,123 cells, outline 78.624 x 86.4 um (1.099), utilization 62.5%, skew
+32.6 ps at SS and 25.6 ps at FF. The scan shift check passed on its
+netlist (section 10).
+
+14 Not run
 ==========
 
-The top has no detailed route, GDS, extraction, sign-off run, flat timing
-or scan shift on its final netlist. The tile's own checks of the
-specification's targets that the sign-off command does not make
-(``scripts/check_targets.tcl``) and flat timing across the hierarchy
-(``scripts/flat_timing.tcl``) need the final top and have not run on it.
+The top has no detailed route, GDS, extraction, sign-off run, power virus
+or IR run, flat timing, scan shift or target check on a final netlist.
+Flat timing across the hierarchy (``scripts/flat_timing.tcl``) needs both
+levels' sign-off runs and has not run. The tile's ECO (``11_eco``) has not
+finished, so no view, GDS or sign-off run comes from it yet. BIST on the
+final netlist is covered at the tile level only, where the netlist runs of
+the bench include the BIST requests; the top's netlist has not run.
+RTL freeze has not been declared.
