@@ -368,6 +368,13 @@ tiles' flip-flops at 452 ps, spine registers at 504 ps the tree builder puts the
 spine registers spread from 409 to 598 ps              gated and free branches are not balanced; not fixed
 =====================================================  ======================================================
 
+The run also had a fault of its own script: the search for an SRAM's
+clock leaf counted any pin of a scan flop, so two code SRAMs
+(``u_code_memory/g_ram[2]`` and ``g_ram[3]``) were joined to a buffered
+data net (``net7603``), which left 276 endpoints unconstrained in a flat
+preview. The search now counts only clock pins; the top has not been
+rebuilt since.
+
 The spread inside the spine then cost 15,687 hold buffers (19,876 with a
 6 ps hold margin in the first try), mostly on scan links between gated and
 free branches, and the top grew to 76,882 cells. Repair left setup at

@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set flops 0
     foreach iterm [$net getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
             incr flops
         }
     }
