@@ -153,7 +153,8 @@ if {[info exists ::env(SKEW_CORNER)]} {
     }
     set low  [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    puts [format "SKEW %.2f %.2f %.2f %d %d" [expr {$high - $low}] $low $high [llength $arrivals] $missing]
+    puts [format "SKEW %.2f %.2f %.2f %d %d %d" [expr {$high - $low}] $low $high [llength $arrivals] $missing \
+        [llength [[ord::get_db_block] getInsts]]]
     exit 0
 }
 
@@ -278,17 +279,21 @@ if {$level eq "hayle_tile"} {
         set stream [open $log]
         set text [read $stream]
         close $stream
-        if {[regexp -line {^SKEW (\S+) (\S+) (\S+) (\d+) (\d+)$} $text -> skew low high registers missing]} {
+        if {![regexp -line {^SKEW (\S+) (\S+) (\S+) (\d+) (\d+) (\d+)$} $text -> skew low high registers missing cells]} {
+            if {[regexp -line {^SKEW_ERROR (.*)$} $text -> reason]} {
+                unmeasured skew_$corner $reason
+            } else {
+                unmeasured skew_$corner "no result in $log"
+            }
+        } elseif {$cells != [llength [$block getInsts]]} {
+            unmeasured skew_$corner "$skew_odb has $cells instances, [file tail $odb] [llength [$block getInsts]]"
+        } else {
             set figure [format "%.1f ps, arrivals %.1f to %.1f ps, %d registers" $skew $low $high $registers]
             if {$missing} {
                 append figure ", $missing without arrival"
             }
             judge skew_$corner [expr {$skew <= $skew_limit && $missing == 0 ? "PASS" : "FAIL"}] $figure \
                 "at most $skew_limit ps"
-        } elseif {[regexp -line {^SKEW_ERROR (.*)$} $text -> reason]} {
-            unmeasured skew_$corner $reason
-        } else {
-            unmeasured skew_$corner "no result in $log"
         }
     }
 }

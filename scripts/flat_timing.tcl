@@ -5,8 +5,8 @@
 # One mode (MODE) and corner (CORNER) a session, in sta. The tile's own
 # constraints are never read, since the top's apply to the whole hierarchy.
 # The environment may tighten the skew limits, never loosen them.
-set root [file normalize [file dirname [info script]]/..]
-cd $root
+set script [file normalize [info script]]
+cd [file dirname $script]/..
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -29,6 +29,7 @@ set tile_netlist [setting TILE_NETLIST $tile_out/layout/final.v]
 set top_netlist  [setting TOP_NETLIST $top_out/layout/final.v]
 set tile_spef    [setting TILE_SPEF $tile_out/parasitics/$tag.spef]
 set top_spef     [setting TOP_SPEF $top_out/parasitics/$tag.spef]
+set tile_lib     [setting TILE_LIB build/flow/hayle_tile/views/hayle_tile_$corner.lib]
 set extra_sdc    [setting EXTRA_SDC ""]
 set report       [setting REPORT build/flat_timing/$mode-$corner.rpt]
 
@@ -52,7 +53,7 @@ proc cannot_run {message} {
     exit 2
 }
 
-foreach file [concat $tile_netlist $top_netlist $tile_spef $top_spef $extra_sdc] {
+foreach file [concat $tile_netlist $top_netlist $tile_spef $top_spef $tile_lib $extra_sdc] {
     if {![file readable $file]} {
         cannot_run "$file is missing"
     }
@@ -93,33 +94,12 @@ read_liberty $nldm/fakeram_256x128.lib
 read_liberty $nldm/fakeram_256x64.lib
 
 # ============================================================================
-# Netlists and parasitics
+# Parasitics of each level alone
 # ============================================================================
-if {[catch {
-    read_verilog $tile_netlist
-    read_verilog $top_netlist
-    link_design -no_black_boxes hayle_gemm
-} message]} {
-    cannot_run "link: $message"
-}
-
-# ---- tile instances
-set tiles [get_cells -quiet -filter "ref_name == hayle_tile" *]
-if {[llength $tiles] != 8} {
-    cannot_run "[llength $tiles] instances of hayle_tile, 8 expected"
-}
-set tile_names [lsort [lmap tile $tiles { get_full_name $tile }]]
-set cell_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
-
-if {[catch {
-    read_spef $top_spef
-    foreach tile $tile_names {
-        read_spef -path $tile $tile_spef
-    }
-} message]} {
-    cannot_run "parasitics: $message"
-}
-
+# OpenSTA joins the outer and inner parts of a net that crosses a tile's
+# edge, and reports no load as missing when one part has no parasitics. Each
+# level is therefore checked alone first, in a session of its own, the top
+# with the tile's timing view.
 proc load_count {pin} {
     set count 0
     foreach vertex [$pin vertices] {
@@ -159,14 +139,84 @@ proc unannotated_drivers {listing} {
     return $found
 }
 
+if {[info exists ::env(PART)]} {
+    if {$::env(PART) eq "tile"} {
+        read_verilog $tile_netlist
+        link_design -no_black_boxes hayle_tile
+        read_spef $tile_spef
+    } else {
+        read_liberty $tile_lib
+        read_verilog $top_netlist
+        link_design -no_black_boxes hayle_gemm
+        read_spef $top_spef
+    }
+    set listing [file rootname $report].$::env(PART).annotation
+    report_parasitic_annotation -report_unannotated > $listing
+    if {[catch {unannotated_drivers $listing} unannotated]} {
+        puts "ALONE_ERROR $unannotated"
+        exit 2
+    }
+    puts "ALONE [llength $unannotated] [lrange $unannotated 0 2]"
+    exit 0
+}
+
+set alone {}
+foreach part {tile top} {
+    set ::env(PART) $part
+    set log [file rootname $report].$part.log
+    catch {exec sta -no_splash -threads 1 -exit $script > $log 2>@1}
+    unset ::env(PART)
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {[regexp -line {^ALONE (\d+) ?(.*)$} $text -> count names]} {
+        if {$count} {
+            lappend alone "$count in the $part alone $names"
+        }
+    } elseif {[regexp -line {^ALONE_ERROR (.*)$} $text -> reason]} {
+        cannot_run $reason
+    } else {
+        cannot_run "no result from the $part alone in $log"
+    }
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+if {[catch {
+    read_verilog $tile_netlist
+    read_verilog $top_netlist
+    link_design -no_black_boxes hayle_gemm
+} message]} {
+    cannot_run "link: $message"
+}
+
+# ---- tile instances
+set tiles [get_cells -quiet -filter "ref_name == hayle_tile" *]
+if {[llength $tiles] != 8} {
+    cannot_run "[llength $tiles] instances of hayle_tile, 8 expected"
+}
+set tile_names [lsort [lmap tile $tiles { get_full_name $tile }]]
+set cell_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
+
+if {[catch {
+    read_spef $top_spef
+    foreach tile $tile_names {
+        read_spef -path $tile $tile_spef
+    }
+} message]} {
+    cannot_run "parasitics: $message"
+}
+
 # ---- annotation
 set listing [file rootname $report].annotation
 report_parasitic_annotation -report_unannotated > $listing
 if {[catch {unannotated_drivers $listing} unannotated]} {
     cannot_run $unannotated
 }
-judge parasitics [expr {![llength $unannotated]}] \
-    [string trimright "[llength $unannotated] loaded drivers unannotated [lrange $unannotated 0 2]"]
+set detail "[llength $unannotated] loaded drivers unannotated [lrange $unannotated 0 2]"
+judge parasitics [expr {![llength $unannotated] && ![llength $alone]}] \
+    [string trimright [join [concat [list $detail] $alone] ", "]]
 
 # ============================================================================
 # Constraints

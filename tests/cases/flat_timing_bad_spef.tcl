@@ -12,10 +12,15 @@ set input [open $source]
 file mkdir [file dirname $copy]
 set output [open $copy w]
 
+# The net is named directly or through the name map.
+set names [list $net]
 set dropped 0
 set skipping 0
 while {[gets $input line] >= 0} {
-    if {[regexp {^\*D_NET (\S+) } $line -> name] && $name eq $net} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && $name eq $net} {
+        lappend names $index
+    }
+    if {[regexp {^\*D_NET (\S+) } $line -> name] && $name in $names} {
         set skipping 1
         incr dropped
     }
