@@ -55,6 +55,7 @@ module hayle_gemm_tb;
   localparam int        RESULT_CLOSED     = 3;
 
   localparam real       RESET_MIN_NS      = 20.0;
+  localparam real       SLOW_CORE_NS      = 10.0;
 
   // ==========================================================================
   // Types
@@ -179,6 +180,8 @@ module hayle_gemm_tb;
   string       test_name        = "";
   int          seed             = 1;
   real         core_period_ns   = 0.9375;
+  real         core_period_next = 0.9375;
+  real         core_epoch_ns    = 0.0;
   real         fabric_period_ns = 2.5;
   real         fabric_phase_ns  = 0.37;
   int          error_count      = 0;
@@ -251,16 +254,23 @@ module hayle_gemm_tb;
   // ==========================================================================
 
   // Edges are placed from absolute time, so the 937.5 ps period holds on
-  // average although each half period is rounded to the picosecond.
+  // average although each half period is rounded to the picosecond. A new
+  // period set in core_period_next starts at the next falling edge.
   initial begin : core_clock
     longint half_cycles;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.9375;
+    core_period_next = core_period_ns;
     half_cycles = 0;
     forever begin
       half_cycles++;
-      #(half_cycles * core_period_ns / 2.0 - $realtime);
+      #(core_epoch_ns + half_cycles * core_period_ns / 2.0 - $realtime);
       if (!core_clk) core_cycle++;
       core_clk = ~core_clk;
+      if (!core_clk && core_period_next != core_period_ns) begin
+        core_epoch_ns  = $realtime;
+        core_period_ns = core_period_next;
+        half_cycles    = 0;
+      end
     end
   end
 
@@ -917,7 +927,7 @@ module hayle_gemm_tb;
     core_half   = core_period_ns / 2.0;
     fabric_half = fabric_period_ns / 2.0;
     for (int attempt = 0; attempt < 20; attempt++) begin
-      core_offset   = time_ns - core_half * $floor(time_ns / core_half);
+      core_offset   = (time_ns - core_epoch_ns) - core_half * $floor((time_ns - core_epoch_ns) / core_half);
       fabric_offset = (time_ns - fabric_phase_ns) - fabric_half * $floor((time_ns - fabric_phase_ns) / fabric_half);
       if (core_offset > 0.03 && core_half - core_offset > 0.03 && fabric_offset > 0.03 && fabric_half - fabric_offset > 0.03) break;
       time_ns += 0.041;
@@ -1942,6 +1952,74 @@ module hayle_gemm_tb;
     if (kept == 0 || cleared == 0) fail("clear race sweep did not straddle the event");
   endtask
 
+  // The start handshakes are four-phase, so they must not depend on the
+  // ratio of the clocks. With the core clock slowed below the fabric clock,
+  // the fabric sees the core leave reset before the core's own half of the
+  // handshake does, so a start written as soon as CORE_RESET falls reaches
+  // the core only if its request is held until the acknowledge.
+  task automatic first_start_after_core_reset(bit [31:0] request, hayle_layer layer = null);
+    ahb_response response;
+    int          refused;
+    pulse_reset(1'b1, 1'b0, 12.0 * SLOW_CORE_NS);
+    if (layer != null) begin
+      load_sources(layer);
+      expect_idle = 1'b0;
+    end
+    refused = 0;
+    forever begin
+      ahb_transfer(make_request(1'b1, REG_CTRL, request), response);
+      if (!response.error) break;
+      refused++;
+      if (refused > 40) begin
+        fail("start still refused 40 writes after the core reset");
+        break;
+      end
+    end
+    $display("start accepted after %0d refused writes", refused);
+  endtask
+
+  task automatic slow_core_starts();
+    hayle_layer layer;
+    bit [31:0]  status;
+    bit [31:0]  pending;
+    bit [31:0]  result;
+    longint     bist_begin;
+    real        limit;
+    real        nominal_ns;
+    $display("first BIST_START and START after a core reset, core period %0.2f ns", SLOW_CORE_NS);
+    nominal_ns       = core_period_ns;
+    core_period_next = SLOW_CORE_NS;
+    wait_core(4);
+
+    // ---- BIST
+    first_start_after_core_reset(CTRL_BIST_START);
+    bist_begin  = core_cycle;
+    bist_status = '0;
+    limit = $realtime + 5200.0 * SLOW_CORE_NS;
+    reg_read(REG_STATUS, status);
+    while (status[1] && $realtime < limit) begin
+      wait_fabric(32);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[1]) fail($sformatf("BIST still busy %0d core cycles after BIST_START", core_cycle - bist_begin));
+    if ((status & ~STATUS_LAYER_BITS) != STATUS_BIST_DONE) fail($sformatf("STATUS 0x%08h after BIST, expected BIST_DONE", status));
+    reg_read(REG_BIST_RESULT, result);
+    if (result != 0) fail($sformatf("BIST_RESULT 0x%08h, expected no failing SRAM", result));
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != IRQ_BIST_END) fail($sformatf("IRQ_STATUS 0x%08h after BIST, expected BIST_END", pending));
+    reg_write(REG_IRQ_STATUS, IRQ_BIST_END);
+    bist_status = STATUS_BIST_DONE;
+
+    // ---- layer
+    layer = new_layer(1, 2, 4, 8);
+    configure(layer);
+    first_start_after_core_reset(CTRL_START, layer);
+    finish_layer(layer);
+
+    core_period_next = nominal_ns;
+    wait_core(4);
+  endtask
+
   task automatic test_requests();
     hayle_layer layer;
     hayle_layer next_layer;
@@ -2079,6 +2157,9 @@ module hayle_gemm_tb;
 
     // ---- IRQ_STATUS clear racing its event
     clear_race();
+
+    // ---- first starts after a core reset, core clock below the fabric clock
+    slow_core_starts();
   endtask
 
   // ==========================================================================
