@@ -80,15 +80,15 @@ endef
 
 # tile
 $(eval $(call stage,hayle_tile,2_scan,$(TILE)/1_synth.v,flow/scripts/scan_swap.tcl))
-$(eval $(call stage,hayle_tile,3_floorplan,$(TILE)/2_scan.odb,flow/hayle_tile/floorplan.tcl))
-$(eval $(call stage,hayle_tile,4_pdn,$(TILE)/3_floorplan.odb,flow/hayle_tile/pdn.tcl))
+$(eval $(call stage,hayle_tile,3_floorplan,$(TILE)/2_scan.odb,flow/hayle_tile/floorplan.tcl flow/hayle_tile/grid.tcl))
+$(eval $(call stage,hayle_tile,4_pdn,$(TILE)/3_floorplan.odb,flow/hayle_tile/pdn.tcl flow/hayle_tile/grid.tcl))
 $(eval $(call stage,hayle_tile,5_global_place,$(TILE)/4_pdn.odb,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl))
-$(eval $(call stage,hayle_tile,6_place,$(TILE)/5_global_place.odb,flow/scripts/place.tcl))
+$(eval $(call stage,hayle_tile,6_place,$(TILE)/5_global_place.odb,flow/scripts/place.tcl flow/scripts/port_buffers.tcl))
 $(eval $(call stage,hayle_tile,7_cts,$(TILE)/6_place.odb,flow/scripts/cts.tcl))
 $(eval $(call stage,hayle_tile,8_grt,$(TILE)/7_cts.odb,flow/scripts/global_route.tcl))
 $(eval $(call stage,hayle_tile,9_route,$(TILE)/8_grt.odb,flow/scripts/route.tcl))
 $(eval $(call stage,hayle_tile,10_final,$(TILE)/9_route.odb,flow/scripts/final.tcl))
-$(eval $(call stage,hayle_tile,11_eco,$(TILE)/10_final.odb,flow/scripts/eco.tcl))
+$(eval $(call stage,hayle_tile,11_eco,$(TILE)/10_final.odb,flow/scripts/eco.tcl flow/scripts/port_buffers.tcl))
 
 # The views come from the routed tile after its ECO and from its extracted
 # parasitics.
@@ -109,12 +109,12 @@ $(eval $(call stage,hayle_gemm,2_scan,$(TOP)/1_synth.v $(TILE_VIEWS),flow/script
 $(eval $(call stage,hayle_gemm,3_floorplan,$(TOP)/2_scan.odb,flow/hayle_gemm/floorplan.tcl))
 $(eval $(call stage,hayle_gemm,4_pdn,$(TOP)/3_floorplan.odb,flow/hayle_gemm/pdn.tcl))
 $(eval $(call stage,hayle_gemm,5_global_place,$(TOP)/4_pdn.odb,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl))
-$(eval $(call stage,hayle_gemm,6_place,$(TOP)/5_global_place.odb,flow/scripts/place.tcl))
+$(eval $(call stage,hayle_gemm,6_place,$(TOP)/5_global_place.odb,flow/scripts/place.tcl flow/scripts/port_buffers.tcl))
 $(eval $(call stage,hayle_gemm,7_cts,$(TOP)/6_place.odb,flow/scripts/cts.tcl flow/hayle_gemm/clock.tcl))
 $(eval $(call stage,hayle_gemm,8_grt,$(TOP)/7_cts.odb,flow/scripts/global_route.tcl))
 $(eval $(call stage,hayle_gemm,9_route,$(TOP)/8_grt.odb,flow/scripts/route.tcl))
 $(eval $(call stage,hayle_gemm,10_final,$(TOP)/9_route.odb,flow/scripts/final.tcl))
-$(eval $(call stage,hayle_gemm,11_eco,$(TOP)/10_final.odb,flow/scripts/eco.tcl))
+$(eval $(call stage,hayle_gemm,11_eco,$(TOP)/10_final.odb,flow/scripts/eco.tcl flow/scripts/port_buffers.tcl))
 
 # ----------------------------------------------------------------------------
 # GDS (KLayout)

@@ -123,14 +123,47 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Pins take M5 tracks (0.048 um) four tracks apart, and keep
+# 0.1 um clear of the M5 strap pairs of the power grid (grid.tcl). In the
+# first routed tile the pins stood on the straps' tracks, so that the
+# straps stopped two rows short of the core's top and the three rows under
+# the pin strip reached the grid through 3 via stacks in place of 15
+# (IR drop of 18.5% in run tile-signoff-2). The pins are centred on the
+# free slots.
+source flow/hayle_tile/grid.tcl
 set pin_pitch 0.192
-set span [expr {$pin_pitch * ([llength $pin_order] - 1)}]
-set start [expr {0.012 + [snap_down [expr {($tile_width - $span) / 2}] 0.048]}]
-set index 0
+set pin_width 0.024
+set clearance 0.1
+set pairs [m5_strap_pairs $margin_x [expr {$tile_width - $margin_x}]]
+set slots {}
+set last -1.0
+for {set x 0.252} {$x < $tile_width - 0.24} {set x [expr {$x + 0.048}]} {
+    if {$x - $last < $pin_pitch - 1e-6} continue
+    set free 1
+    foreach pair $pairs {
+        lassign $pair low high
+        if {$x + $pin_width / 2 > $low - $clearance && $x - $pin_width / 2 < $high + $clearance} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        lappend slots $x
+        set last $x
+    }
+}
+set spare [expr {[llength $slots] - [llength $pin_order]}]
+if {$spare < 0} {
+    error "the spine edge has [llength $slots] free pin slots for [llength $pin_order] pins"
+}
+set first [expr {$spare / 2}]
+puts [format "%d pins on %d free slots, from %.3f to %.3f um" [llength $pin_order] \
+    [llength $slots] [lindex $slots $first] [lindex $slots [expr {$first + [llength $pin_order] - 1}]]]
+set index $first
 foreach name $pin_order {
     place_pin -pin_name $name -layer M5 \
-        -location [list [expr {$start + $index * $pin_pitch}] $tile_height] \
-        -pin_size {0.024 0.48} -force_to_die_boundary
+        -location [list [lindex $slots $index] $tile_height] \
+        -pin_size [list $pin_width 0.48] -force_to_die_boundary
     incr index
 }
 

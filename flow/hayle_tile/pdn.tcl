@@ -38,7 +38,9 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+source flow/hayle_tile/grid.tcl
+add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset $m6_offset
 
 add_pdn_connect -grid tile -layers {M1 M2}
@@ -46,5 +48,31 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
+
+# ---- reach of the M5 straps
+# Every M5 strap must reach the last rail of its net under the pin strip,
+# that is within a row and a bit of the core's top edge. A strap that stops
+# short leaves the top rows on a few via stacks.
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set straps 0
+set short {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box getDY] < 10 * $dbu} continue
+            incr straps
+            if {[$box yMax] / double($dbu) < $core_top - 0.3} {
+                lappend short [format "%s at x %.3f ends at %.3f um" [$net getName] \
+                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+if {[llength $short] > 0} {
+    error "[llength $short] of $straps M5 straps stop short of the core's top ($core_top um): [lrange $short 0 4]"
+}
+puts "all $straps M5 straps reach the top rows"
 
 save_stage 4_pdn

@@ -6,6 +6,7 @@
 # resized or moved cells lose their wires and are routed again.
 suppress_message STA 1212
 source flow/scripts/load.tcl
+source flow/scripts/port_buffers.tcl
 
 open_stage 10_final both
 set_flow_dont_use
@@ -38,50 +39,76 @@ remove_fillers
 global_route -start_incremental
 
 # ---- output ports behind a buffer
-# Stitching joins the last flop of each chain straight to its scan output,
-# after the ports were buffered. Every output port without a buffer gets
-# one beside its driver.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set name "[regsub -all {[\[\]]} [$bterm getName] _]port_buffer"
-    set buffer [odb::dbInst_create $block $port_buffer $name]
-    set output [odb::dbNet_create $block $name]
-    $bterm disconnect
-    $bterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-}
+# The place stage buffers them; this catches any that a repair left bare.
+buffer_bare_outputs $block
 repair_design
 repair_timing -setup -max_passes 3
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 detailed_placement
 
 # ---- nets to route again
-set touched {}
+# The nets of new, resized and moved cells lose their wires, and so do the
+# nets of their neighbours within 1 um in the same and the adjacent rows:
+# in the first ECO runs the router stopped twice on DRT-1231 at a pin of an
+# untouched net beside a new cell, 25 minutes into each attempt.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {2 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        dict lappend bins "$x,[expr {[$box yMin] / $bin}]" $inst
+    }
+}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    lappend changed $inst
+}
+set near [expr {$dbu}]
+set touched {}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x_low  [expr {[$box xMin] - $near}]
+    set x_high [expr {[$box xMax] + $near}]
+    set y_low  [expr {[$box yMin] - $dbu / 10}]
+    set y_high [expr {[$box yMax] + $dbu / 10}]
+    set group [list $inst]
+    for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+        for {set y [expr {$y_low / $bin - 1}]} {$y <= $y_high / $bin} {incr y} {
+            if {![dict exists $bins "$x,$y"]} continue
+            foreach other [dict get $bins "$x,$y"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high} continue
+                if {[$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
+                lappend group $other
+            }
+        }
+    }
+    foreach member $group {
+        foreach iterm [$member getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                if {$member ne $inst} {
+                    incr neighbours
+                }
+            }
         }
     }
 }
+puts "[llength $changed] cells changed, [dict size $touched] nets to route again ($neighbours from neighbours)"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 
 # The router can stop on a pin of an untouched net that has lost its access

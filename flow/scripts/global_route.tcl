@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 set hold_margin [dict get {hayle_tile 6 hayle_gemm 0} $level]
+set setup_margin [dict get {hayle_tile 10 hayle_gemm 5} $level]
 file mkdir $reports
 
 # ============================================================================
@@ -36,14 +37,19 @@ report_worst_slack -min -digits 1
 # ============================================================================
 # Repair on routed parasitics
 # ============================================================================
-repair_design
+# Repair keeps margins for detailed routing: in run tile-route-1, slew grew
+# from 331 to 338 ps and setup slack fell from +9.8 to -1.1 ps between
+# global routing and extraction. Slew is repaired once more after timing
+# repair, whose buffers load other nets.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -max_passes 5
+repair_timing -setup -setup_margin $setup_margin -max_passes 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt

@@ -6,6 +6,7 @@
 # the scan chains that the stitching wrote into the database.
 suppress_message STA 1212
 source flow/scripts/load.tcl
+source flow/scripts/port_buffers.tcl
 
 open_stage 5_global_place
 set_flow_dont_use
@@ -26,6 +27,10 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# ---- scan outputs behind a buffer
+# The stitching joined each chain's last flop straight to its scan output.
+buffer_bare_outputs $block
 
 # ---- repair and legalization
 estimate_parasitics -placement
