@@ -1,63 +1,81 @@
 # ============================================================================
 # clock.tcl
-# Top clock-tree options and tile clock balancing
+# Top clock-tree balancing of clock gates and tiles
 # ============================================================================
 # Sourced by the clock-tree stage. The tree builder puts the tiles and the
-# clock gates on one macro tree.
+# clock gates on one macro tree and delays the free register tree to the
+# tiles' insertion delay. In run top-route-1 the free registers of the core
+# clock came at 540 ps (SS), the registers behind the 63 clock gates about
+# 190 ps earlier, and the tiles' flip-flops at 452 ps, so that hold repair
+# added 15,687 buffers.
+#
+# Once the tree is built, every group of sinks that comes early is delayed
+# by buffers in front of its clock pin, round by round, until its mean
+# arrival is within 12 ps of the mean of its clock's free registers. A group
+# is either the registers behind one outermost clock gate (buffers in front
+# of the gate's CLK pin) or one tile, whose flip-flops come at its clock
+# pin's arrival plus the insertion delay of its timing view (buffers in
+# front of its clk pin, outside the tile's pin edge).
 
-# ---- tiles balanced against the spine
-# The builder balances the spine's registers against the gated branches,
-# not against the tiles' insertion delay. In the first top run the spine
-# registers came at a mean of 504 ps and the tiles' flip-flops at 452 ps
-# (SS). Once the tree is built, a buffer goes in front of every tile's
-# clock pin, one round at a time, until the two means are within 10 ps.
-
-proc tile_mean {tiles insertion} {
-    set sum 0.0
-    foreach tile $tiles {
-        set pin [get_pins [$tile getName]/clk]
-        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        set sum [expr {$sum + [sta::time_sta_ui [dict get $arrival core_clk slow]]}]
+# ---- outermost clock gate ahead of a net
+# Walks back through buffers, inverters and gates to the clock port and
+# returns the last clock gate passed, or "" for a free branch.
+proc outer_gate {net} {
+    set gate ""
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gate $inst
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
     }
-    return [expr {$sum / [llength $tiles] + $insertion}]
+    return $gate
 }
 
-# ---- one buffer in front of a tile's clock pin
-# It stands in the spine just outside the tile's pin edge and is legalized
-# with the repair buffers.
-proc delay_tile_clock {tile round} {
+# ---- buffers in front of a clock pin
+# The chain stands next to the pin's cell, or for a tile in the spine just
+# outside its pin edge, and is legalized with the repair buffers.
+proc delay_clock_pin {iterm count tag} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set dbu    [$block getDbUnitsPerMicron]
-    set pin    [$tile findITerm clk]
-    set input  [$pin getNet]
-    set name   "[$tile getName]_clock_delay_$round"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    $pin disconnect
-    $pin connect $output
-    [$buffer findITerm Y] connect $output
-
-    lassign [$pin getAvgXY] ok x y
-    set box [$tile getBBox]
-    set step [expr {round((1.0 + 0.27 * $round) * $dbu)}]
-    if {$y >= [$box yMax] - $dbu} {
-        set y [expr {[$box yMax] + $step}]
-    } else {
-        set y [expr {[$box yMin] - $step - [$master getHeight]}]
+    set inst   [$iterm getInst]
+    lassign [$iterm getAvgXY] ok x y
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {$y >= [$box yMax] - $dbu} {
+            set y [expr {[$box yMax] + $dbu}]
+        } else {
+            set y [expr {[$box yMin] - $dbu - [$master getHeight]}]
+        }
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    for {set index 0} {$index < $count} {incr index} {
+        set input  [$iterm getNet]
+        set name   "[$inst getName]_clock_delay_${tag}_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
 }
 
-proc balance_level {} {
+# ---- insertion delay of the tile from its slow view
+proc tile_insertion {} {
     global tile_views
-    set block [ord::get_db_block]
-
-    # The tile's timing view gives its insertion delay from the clock pin
-    # to its flip-flops as the earliest and latest clock-tree path.
     set view [open $tile_views/hayle_tile_slow.lib]
     set text [read $view]
     close $view
@@ -69,26 +87,85 @@ proc balance_level {} {
     if {[llength $insertion] != 2} {
         error "no clock-tree path in the tile's slow view"
     }
-    set tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+    return [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+}
 
-    set tiles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "hayle_tile"} {
-            lappend tiles $inst
+# ---- groups of sinks and their mean arrivals at SS
+# Returns {clock {group {pin_iterm mean count}}}, where the group "free"
+# holds the registers behind no clock gate.
+proc clock_groups {insertion} {
+    set block [ord::get_db_block]
+    set gates {}
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            if {![dict exists $corners slow]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set name [$net getName]
+            if {![dict exists $gates $name]} {
+                dict set gates $name [outer_gate $net]
+            }
+            set gate [dict get $gates $name]
+            set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+            set time [sta::time_sta_ui [dict get $corners slow]]
+            if {![dict exists $sums $clock $key]} {
+                set handle [expr {$gate eq "" ? "" : [$gate findITerm CLK]}]
+                dict set sums $clock $key [list $handle 0.0 0]
+            }
+            lassign [dict get $sums $clock $key] handle sum count
+            dict set sums $clock $key [list $handle [expr {$sum + $time}] [incr count]]
         }
     }
-
-    set round 0
-    while {$round < 20} {
-        set spine [mean_clock_arrival core_clk slow]
-        set tiles_mean [tile_mean $tiles $tile_insertion]
-        puts [format "spine registers %.1f ps, tile flip-flops %.1f ps" $spine $tiles_mean]
-        if {$spine - $tiles_mean < 10.0} break
-        foreach tile $tiles {
-            delay_tile_clock $tile $round
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "hayle_tile"} continue
+        set iterm [$inst findITerm clk]
+        set pin [get_pins [$inst getName]/clk]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict for {clock corners} $arrival {
+            set time [expr {[sta::time_sta_ui [dict get $corners slow]] + $insertion}]
+            dict set sums $clock [$inst getName] [list $iterm $time 1]
         }
-        incr round
+    }
+    set groups {}
+    dict for {clock entries} $sums {
+        dict for {key entry} $entries {
+            lassign $entry handle sum count
+            dict set groups $clock $key [list $handle [expr {$sum / $count}] $count]
+        }
+    }
+    return $groups
+}
+
+proc balance_level {} {
+    set insertion [tile_insertion]
+    set tolerance 12.0
+    set step 22.0
+    for {set round 0} {$round < 6} {incr round} {
+        set added 0
+        set report {}
+        dict for {clock entries} [clock_groups $insertion] {
+            if {![dict exists $entries free]} continue
+            set target [lindex [dict get $entries free] 1]
+            set early 0
+            set worst 0.0
+            dict for {key entry} $entries {
+                if {$key eq "free"} continue
+                lassign $entry iterm mean count
+                set deficit [expr {$target - $mean}]
+                set worst [expr {max($worst, abs($deficit))}]
+                if {$deficit < $tolerance} continue
+                set buffers [expr {max(1, int(round(($deficit - $tolerance / 2) / $step)))}]
+                delay_clock_pin $iterm $buffers $round
+                incr added $buffers
+                incr early
+            }
+            lappend report [format "%s: free registers at %.1f ps, %d of %d groups early, worst %.1f ps off" \
+                $clock $target $early [expr {[dict size $entries] - 1}] $worst]
+        }
+        puts "balancing round $round: [join $report {; }]"
+        if {$added == 0} break
+        puts "balancing round $round: $added buffers added"
         estimate_parasitics -placement
     }
-    puts "$round buffers in front of each tile's clock pin"
 }

@@ -56,7 +56,13 @@ puts [format "global placement at density %.2f" $density]
 global_placement -timing_driven -density $density
 
 # ---- scan chains
-foreach line [stitch_chains $chain_plan 450] {
+# At the top, the flops behind each of the 63 clock gates stay together in
+# their chains. Stitched by location alone, 2,314 of the 3,013 worst hold
+# misses after the top's balanced clock tree were scan links between two
+# clock branches, and hold repair took 15,750 buffers. The tile's chains stay in
+# location order, where hold repair took 2,760.
+set by_gate [expr {$level eq "hayle_gemm"}]
+foreach line [stitch_chains $chain_plan 450 $by_gate] {
     puts $line
 }
 

@@ -10,15 +10,90 @@ proc stitch_location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ---- location of a flop or of a clock gate's group
+proc item_location {item locations} {
+    if {[dict exists $locations $item]} {
+        return [dict get $locations $item]
+    }
+    return [stitch_location $item]
+}
+
+# ---- outermost clock gate ahead of a flop
+# Walks back from the flop's clock pin through buffers and inverters, and
+# returns the name of the first clock gate found, or "" for a free flop.
+proc stitch_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+                set input $iterm
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# ---- serpentine order with each clock gate's flops kept together
+# The flops behind one clock gate form one item at their centroid in the
+# strip's serpentine, and follow each other in a serpentine of their own.
+# A chain then crosses between clock branches only where it enters or
+# leaves a gate's group.
+proc grouped_order {flops gates port_along across along dbu} {
+    set items {}
+    set members {}
+    foreach flop $flops {
+        set gate [dict get $gates $flop]
+        if {$gate eq ""} {
+            lappend items $flop
+        } else {
+            dict lappend members "gate:$gate" $flop
+        }
+    }
+    set locations {}
+    dict for {item group} $members {
+        set x 0
+        set y 0
+        foreach flop $group {
+            lassign [stitch_location $flop] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        dict set locations $item [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        lappend items $item
+    }
+    set order {}
+    foreach item [strip_order $items $port_along $across $along $dbu $locations] {
+        if {[dict exists $members $item]} {
+            lappend order {*}[strip_order [dict get $members $item] $port_along $across $along $dbu]
+        } else {
+            lappend order $item
+        }
+    }
+    return $order
+}
+
 # ---- serpentine order within one strip
 # A strip runs away from its ports' edge. The chain goes out along one half
 # of the strip and back along the other, in rows of 1.08 um, so that it ends
 # near its scan output. across and along index a location: across the strips
 # and along them.
-proc strip_order {flops port_along across along dbu} {
+proc strip_order {flops port_along across along dbu {locations {}}} {
     set middles {}
     foreach flop $flops {
-        lappend middles [lindex [stitch_location $flop] $across]
+        lappend middles [lindex [item_location $flop $locations] $across]
     }
     set middles [lsort -integer $middles]
     set split [lindex $middles [expr {[llength $middles] / 2}]]
@@ -27,7 +102,7 @@ proc strip_order {flops port_along across along dbu} {
     set out {}
     set back {}
     foreach flop $flops {
-        set location [stitch_location $flop]
+        set location [item_location $flop $locations]
         set side [lindex $location $across]
         set distance [expr {abs([lindex $location $along] - $port_along) / $row}]
         if {$side < $split} {
@@ -63,7 +138,7 @@ proc feeds_one_flop {flop} {
     return [expr {$loads == 1}]
 }
 
-proc stitch_chains {plan limit} {
+proc stitch_chains {plan limit {by_gate 0}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
@@ -114,10 +189,43 @@ proc stitch_chains {plan limit} {
             lappend ports [lindex $entry 1]
         }
         set sorted {}
-        foreach flop $flops {
-            lappend sorted [list [lindex [stitch_location $flop] $across] $flop]
+        if {!$by_gate} {
+            foreach flop $flops {
+                lappend sorted [list [lindex [stitch_location $flop] $across] $flop]
+            }
+            set sorted [lsort -integer -index 0 $sorted]
+        } else {
+            # The flops behind one clock gate take the strip of their
+            # centroid, so that a gate's group is split only at a strip edge.
+            set gates {}
+            set sums {}
+            foreach flop $flops {
+                set gate [stitch_gate $flop]
+                dict set gates $flop $gate
+                if {$gate eq ""} continue
+                set position [lindex [stitch_location $flop] $across]
+                if {[dict exists $sums $gate]} {
+                    lassign [dict get $sums $gate] total members
+                    dict set sums $gate [list [expr {$total + $position}] [incr members]]
+                } else {
+                    dict set sums $gate [list $position 1]
+                }
+            }
+            foreach flop $flops {
+                set gate [dict get $gates $flop]
+                set position [lindex [stitch_location $flop] $across]
+                set key $position
+                if {$gate ne ""} {
+                    lassign [dict get $sums $gate] total members
+                    set key [expr {$total / $members}]
+                }
+                lappend sorted [list $key $gate $position $flop]
+            }
+            set sorted [lsort -integer -index 2 $sorted]
+            set sorted [lsort -index 1 $sorted]
+            set sorted [lsort -integer -index 0 $sorted]
+            set sorted [lmap entry $sorted {list [lindex $entry 0] [lindex $entry 3]}]
         }
-        set sorted [lsort -integer -index 0 $sorted]
 
         set first 0
         set index 0
@@ -133,7 +241,11 @@ proc stitch_chains {plan limit} {
             set input  [$block findBTerm "scan_in\[$port\]"]
             set output [$block findBTerm "scan_out\[$port\]"]
             set location [lrange [$input getFirstPinLocation] 1 2]
-            set chain [strip_order $strip [lindex $location $along] $across $along $dbu]
+            if {$by_gate} {
+                set chain [grouped_order $strip $gates [lindex $location $along] $across $along $dbu]
+            } else {
+                set chain [strip_order $strip [lindex $location $along] $across $along $dbu]
+            }
             if {[llength $chain] > 1 && [feeds_one_flop [lindex $chain end]]} {
                 set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
             }
@@ -158,7 +270,20 @@ proc stitch_chains {plan limit} {
                     odb::dbNet_destroy $tied
                 }
             }
-            lappend report [format "chain %2d  %-10s %4d flops" $port $clock [llength $chain]]
+            if {$by_gate} {
+                set changes 0
+                set previous [dict get $gates [lindex $chain 0]]
+                foreach flop $chain {
+                    if {[dict get $gates $flop] ne $previous} {
+                        incr changes
+                        set previous [dict get $gates $flop]
+                    }
+                }
+                lappend report [format "chain %2d  %-10s %4d flops, %3d clock-branch changes" \
+                    $port $clock [llength $chain] $changes]
+            } else {
+                lappend report [format "chain %2d  %-10s %4d flops" $port $clock [llength $chain]]
+            }
         }
     }
     return $report
