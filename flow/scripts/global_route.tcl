@@ -21,12 +21,16 @@ file mkdir $reports
 # ============================================================================
 # The tile routes M2 to M6 and the top M2 to M7. Clocks stay on M4 and above.
 # Lower layers lose a third of their capacity to pin access, and M2 more, as
-# the cell pins crowd it.
+# the cell pins crowd it. At the top, horizontal routes cross the SRAM
+# columns on M6 alone, since the SRAMs block M1 to M4: with 0.20 on M4 to M7
+# global routing overflowed there (1,379 after three extra rounds, 634 on
+# M6 and 669 on M4), and with 0.10 it left 179.
 set top_layer [dict get {hayle_tile M6 hayle_gemm M7} $level]
+set upper_adjustment [dict get {hayle_tile 0.20 hayle_gemm 0.10} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.20
+set_global_routing_layer_adjustment M4-$top_layer $upper_adjustment
 
 pin_access
 global_route -congestion_report_file $reports/8_congestion.rpt -allow_congestion -verbose
