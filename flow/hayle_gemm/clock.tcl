@@ -1,6 +1,6 @@
 # ============================================================================
 # clock.tcl
-# Top clock-tree balancing of clock gates and tiles
+# Top clock-gate splitting and clock-tree balancing
 # ============================================================================
 # Sourced by the clock-tree stage. The tree builder puts the tiles and the
 # clock gates on one macro tree and delays the free register tree to the
@@ -17,6 +17,88 @@
 # pin's arrival plus the insertion delay of its timing view (buffers in
 # front of its clk pin, outside the tile's pin edge).
 
+# ============================================================================
+# Clock gates split by location
+# ============================================================================
+# A clock gate whose registers spread across the spine gets a long tree of
+# its own, so that its CLK pin comes far ahead of the registers that drive
+# its enable. In the first run with balanced branches the skid buffer's
+# gates (130 registers over 240 um) were clocked 216 ps ahead of those
+# registers and missed the gating check by 62 ps. Before the tree is built,
+# every gate whose registers span more than 60 um is split into copies that
+# share its inputs, each taking the registers of one slice along the longer
+# side and placed at their centroid.
+proc split_clock_gates {span_limit} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set limit  [expr {round($span_limit * $dbu)}]
+    set copies 0
+    set split  0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $x $y $iterm]
+        }
+        if {[llength $sinks] < 2} continue
+        set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+        set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+        set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+        set axis [expr {$span_x >= $span_y ? 0 : 1}]
+        set span [expr {max($span_x, $span_y)}]
+        if {$span <= $limit} continue
+        set count [expr {int(ceil(double($span) / $limit))}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set size [expr {double([llength $sinks]) / $count}]
+        for {set slice 0} {$slice < $count} {incr slice} {
+            set members [lrange $sinks [expr {int(round($slice * $size))}] [expr {int(round(($slice + 1) * $size)) - 1}]]
+            set x 0
+            set y 0
+            foreach member $members {
+                incr x [lindex $member 0]
+                incr y [lindex $member 1]
+            }
+            set x [expr {$x / [llength $members]}]
+            set y [expr {$y / [llength $members]}]
+            if {$slice == 0} {
+                set target $gate
+                set net $output
+            } else {
+                set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$slice"]
+                set net [odb::dbNet_create $block "[$output getName]_copy_$slice"]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} {
+                    set input [[$gate findITerm $pin] getNet]
+                    if {$input ne "NULL"} {
+                        [$target findITerm $pin] connect $input
+                    }
+                }
+                [$target findITerm GCLK] connect $net
+                foreach member $members {
+                    set iterm [lindex $member 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            $target setLocation $x $y
+            $target setPlacementStatus PLACED
+        }
+        incr split
+    }
+    puts "$split clock gates split into $copies more copies"
+}
+
+split_clock_gates 60.0
+
+# ============================================================================
+# Balancing after the tree
+# ============================================================================
 # ---- outermost clock gate ahead of a net
 # Walks back through buffers, inverters and gates to the clock port and
 # returns the last clock gate passed, or "" for a free branch.

@@ -151,6 +151,18 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# ---- net names clear of instance names
+# The port buffers' output nets carry their buffer's name, which Verilog
+# readers refuse in one module (Yosys: failed to detect width). Such nets
+# take a _net suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "$renamed nets renamed clear of instance names"
+
 save_stage 11_eco
 write_def $build/11_eco.def
 
