@@ -36,6 +36,11 @@ tile-eco-1       tile ECO, unrouted   -          -          -       -         - 
 top-route-1      top global route     -51.7      -333.8     -85.6   yes       -      76,882 cells with tiles
 tile-signoff-2   tile sign-off        -1.1       -1.1       +2.8    0         0      as tile-route-1
 ci-4, ci-5       CI on a clean clone  +0.3       0          -       -         -      tile as tile-place-1
+top-bench-3      RTL simulation       -          -          -       -         -      -
+tile-route-2     tile routed, ECO     +17.3      0          +3.9    0         0      30,115 cells, 62.6%
+tile-signoff-3   tile sign-off        +17.3      0          +3.9    0         0      as tile-route-2
+top-cts-2        top tree (trials)    -10.0      -          -2.3    -         -      65,695 cells with tiles
+top-route-2      top global route     -127.9     -          -138.0  0         -      67,610 cells, 16 um channels
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -361,8 +366,8 @@ Seen after the tree (SS)                               Cause and fix
 enables, -320 ps against the 937.5 ps bound            every register through the synchronizer bypass at the
                                                        core period; in the flow that bound is now the shift
                                                        period, in sign-off modes it stays one core period
-tiles' flip-flops at 452 ps, spine registers at 504 ps the tree builder puts the tiles and the 63 clock gates
-(means)                                                on one macro tree and balances the registers against
+tiles' flip-flops at 452 ps, spine registers at        the tree builder puts the tiles and the 63 clock gates
+504 ps (means)                                         on one macro tree and balances the registers against
                                                        the gated branches; two BUFx4 in front of every tile's
                                                        clock pin bring the tiles to 504 ps
 spine registers spread from 409 to 598 ps              gated and free branches are not balanced; not fixed
@@ -424,14 +429,213 @@ netlist runs passed. The target check of the project
 32.6 ps at SS and 25.6 ps at FF. The scan shift check passed on its
 netlist (section 10).
 
-14 Not run
+14 top-bench-3: first starts after a core reset
+===============================================
+
+The two clocks are asynchronous, so the start handshakes must work at any
+ratio of their periods. ``test=requests`` now also slows the core clock to
+10 ns (the shift period), resets the core alone, writes BIST_START until
+it is accepted and checks that BIST ends with BIST_DONE, BIST_RESULT 0 and
+the BIST_END interrupt, and then does the same with START on a layer of
+one group, two strips and eight outliers, checked against the model. With
+the core that slow, the fabric sees the core leave reset before the core's
+half of the handshake does, so the start is seen only if its request is
+held until the acknowledge. This catches the reset value of the second
+stage of ``u_bist_start_ack_sync``, which section 10 had taken as
+unobservable.
+
+``signoff run --only mutants`` then caught 25 of 30 mutants over all
+modules (26 needed) and 19 of 20 in control logic. Coverage stayed at
+99.7% of lines and 98.5% of branches, and the twelve runs took 19.1 s of
+simulation. The five survivors are listed in ``signoff/pending``. The
+reasoning behind the run found no port-visible difference for them:
+
+* The partial memory's strip index with bit 2 inverted steps through all
+  16 strips in one fixed order (0, 5, 2, 7, 12 and so on), the same in
+  every pass, and the first pass of each row group writes every strip
+  that later passes read (``test=long`` runs 33 groups and 17 strips).
+* Lane 2 of tile 7 takes its outlier seed one cycle late, together with
+  lane 3's first product. The seed value is read in the right cycle, and
+  the late take changes the held state only if a third strip were in
+  flight, which 65-cycle groups never allow.
+* Two clock-gate enables differ only while reset is asserted, and bit 74
+  of the activation memory's held read word belongs to a pair that is
+  always taken from the SRAM output directly.
+
+No proof of equivalence was reached for them within the command's time.
+
+15 tile-route-2: pins clear of the power straps
+===============================================
+
+The tile was placed and routed again from its floorplan with the fixes of
+sections 9, 11 and 13, listed in the following table.
+
+==========================================  ================================================
+Fault in tile-route-1 and tile-signoff-2    Fix
+==========================================  ================================================
+IR drop 18.5% in the rows under the pin     spine-edge pins skip the M5 strap pairs (0.1 um
+strip (M5 straps stopped 0.8 um short)      clear), so all 30 straps reach the top rows; the
+                                            power grid stage fails if one stops short
+160 pins over the slew limit after          slew and capacitance repaired with 10% margin at
+routing                                     global route, again after timing repair
+setup +9.8 ps at global route, -1.1 ps      setup repaired with a 10 ps margin at global route
+after extraction
+10 scan outputs without a port buffer       buffered at placement
+ECO stopped twice on DRT-1231               nets of the changed cells' neighbours (1 um, same
+                                            and adjacent rows) are routed again too
+==========================================  ================================================
+
+The 334 signal pins now take 375 free slots at a pitch of 0.192 um and
+span 4.6 to 73.8 um of the edge. The results are listed in the following
+table (SS, 8 threads).
+
+===========================  ==============  ==========  ========================
+Stage                        Setup WNS (ps)  Hold (ps)   Other
+===========================  ==============  ==========  ========================
+placed                       +23.2           -           26,678 cells
+clock tree, repaired         +1.2            +5.9        2,432 hold buffers
+global route, repaired       +2.3            +6.0        0 slew misses, 0 overflow
+detailed route, RCX          -6.5            +12.5 (SS)  0 DRC markers, 37.5 min
+ECO, rerouted, RCX           +17.3           +3.9 (FF)   0 DRC markers, 32.7 min
+===========================  ==============  ==========  ========================
+
+The setup margin was not reached at global route. The worst path runs from
+``u_drain/drain_index[1]`` through a buffer tree of 44 loads into the
+drain's bin select, launched 48 ps after its capture clock. The ECO
+changed 129 cells (69 hold buffers at FF, which the flow had not seen with
+one corner's parasitics, and one resized cell) and routed 1,980 nets
+again, 1,848 of them for neighbours. Detailed routing then went from 4,190
+violations to 0 in five iterations, without a DRT-1231 stop. The large
+setup gain of the ECO comes from the rerouted nets and the new
+extraction, not from repair, which found only two endpoints to work on.
+
+The first sign-off run on this ECO stopped in its netlist reading, because
+the scan-output buffers' nets carried the buffers' own names (Yosys:
+``Failed to detect width for identifier \scan_out_0_port_buffer``). The
+ECO now renames such nets, and was run again with the same result. Only
+the output capacitance of the ten scan outputs changed in the views
+(0.0549 to 0.5149 fF).
+
+16 tile-signoff-3: sign-off run of the routed tile after its ECO
+================================================================
+
+``signoff run signoff/hayle_tile.toml --record`` ran on the tile of
+section 15 (``11_eco``) in 28 minutes on six cores. Slack and electrical
+now pass. The run ended SIGNOFF FAIL only because their rows were still in
+``signoff/pending`` when it started ("nothing fails under the pending row:
+remove the row"); the rows are removed. IR drop is the one miss left. The
+main results are listed in the following table.
+
+==========================  ============================  ==============================
+Check                       Result                        tile-signoff-2
+==========================  ============================  ==============================
+slack                       setup +17.3 ps SS, hold       -1.1 ps, +2.8 ps
+                            +3.9 ps FF
+electrical                  passed                        160 pins over 320 ps
+ir (VDD, VSS)               1.15%, 1.22% (0.6% allowed)   18.5%, 6.2%
+clock skew, latency (SS)    28.8 ps, 230 ps               32.6 ps, 243 ps
+virus power                 8.15 mW                       8.14 mW
+placed cells, utilization   30,115, 62.6%                 30,123, 62.5%
+gatesim, drc, lvs, equiv,   passed                        passed
+rtl, mutants, bench
+==========================  ============================  ==============================
+
+The drop now rises steadily towards the spine edge rather than jumping in
+the top three rows. The mean pin drop is 0.3 mV in the bottom 2 um and
+3.0 mV in the top 2 um, where the worst pin sees 7.3 mV at (31.5, 85.3) um,
+and 896 VDD pins are above the bound. The top M6 strap pair stands at
+81.6 um, under the last M6 band, so the rows above it, which hold the
+input registers, the drain and the port buffers, draw their current 4 um
+along the M5 straps. The floorplan now places the bands so that the top
+pair sits 1 um under the core's top edge (the lowest band moves to the
+bottom edge, and the bands take 8 of 15 gaps, 35.6% of the height). That
+needs the tile and then the top to be built again, and has not been
+signed off.
+
+The project's own checks passed on the same layout: SLVT 17.5% of 30,115
+cells, outline 78.624 x 86.4 um (1.099), skew 28.8 ps at SS and 16.9 ps at
+FF (``make check-targets-tile``), and the scan shift through all ten chains
+of the ECO netlist, longest 441 flip-flops, in 505 cycles
+(``make scan-shift-tile``).
+
+17 top-cts-2: balanced clock-gate branches and clock-aware chains
+=================================================================
+
+The top's clock tree was rebuilt in trials on the placement of section 12
+(the tile views of tile-route-1), and then in run top-route-2 on the views
+of section 15. The tree builder puts the tiles and the clock gates on one
+macro tree and delays the free register tree by ten root buffers to the
+tiles' insertion delay. After the tree, the registers behind the 63 clock
+gates and the tiles' flip-flops came up to 83 ps ahead of the free
+registers (means at SS). The changes are listed in the following table
+with the figures of the trials after repair at the tree stage (setup at SS,
+hold at the worst corner).
+
+=====================================================  ========  ============  ========  ========
+Change                                                 Setup     Hold buffers  Cells     Hold
+=====================================================  ========  ============  ========  ========
+none (top-route-1)                                     -51.7 ps  15,687        76,882    -85.6 ps
+early groups delayed in front of their clock pins      -0.9 ps   15,750        76,993    -52.6 ps
+(71 groups within 17 ps of the free registers after
+two rounds, 107 BUFx4)
+chains keep each clock gate's flip-flops together      -10.0 ps  4,287         65,695    -2.3 ps
+(112 branch changes over 36 chains)
+=====================================================  ========  ============  ========  ========
+
+Balancing alone left the hold repair unchanged: of the 3,013 worst hold
+misses, 2,314 were scan links between two clock branches (1,582 between
+two gated branches, 502 from a gated to the free branch), each with the
+capture clock 40 to 140 ps after the launch clock. Stitching by location
+alone had threaded every chain through many branches. Within a strip, a
+chain now visits each clock gate's flip-flops as one group at their
+centroid.
+
+On the views of section 15 the same flow reached -62.5 ps of setup after
+repair. The misses were the gating checks of the parameter skid buffer's
+two clock gates, whose 130 registers spread over 240 um of the spine, so
+that the gates' own tree clocked them 216 ps before the registers that
+drive their enables. Gates whose registers span more than 60 um are now
+split into copies by location before the tree (30 gates into 75 more
+copies), which took setup after repair to -28.8 ps with 3,555 hold
+buffers (65,853 cells, hold -1.5 ps).
+
+18 top-route-2: top on the tile of section 15
+=============================================
+
+The top was built again from its scan netlist on the views of section 15,
+with the changes of section 17. Its global route still overflowed, on M4
+and M6 over the code memories and in the 10 um channel between the
+activation and table memories, which carries the pins of three SRAMs (513
+after three extra rounds in a trial, then no convergence within 19 rounds
+of the full run, 40 minutes). The SRAM pairs now face 16 um channels
+(the gaps on their other sides shrink from 8.6 to 2.6 um, inside the 2 um
+halos), and the top's global-route adjustment on M4 to M7 is 0.10 in place
+of 0.20. With both, the run listed in the following table routed globally
+without overflow after 15 extra rounds (16 minutes). It ran in a build
+folder of its own with the committed scripts.
+
+=========================  ==============  ==========  ================================
+Stage                      Setup WNS (ps)  Hold (ps)   Other
+=========================  ==============  ==========  ================================
+placed                     +20.7           -           59,255 cells, SLVT 20.0%
+clock tree, repaired       -15.6           -7.1        5,338 hold buffers, 67,610 cells
+global route (before       -127.9          -138.0      0 overflow; M2 53%, M4 41%, M6 34%
+repair)                                                of tracks
+=========================  ==============  ==========  ================================
+
+In this run 42 clock gates were split into 87 more copies, the chains
+changed clock branch 119 times, and balancing left no group early but one
+group 56.6 ps late, which buffers in front of clock pins cannot correct.
+
+19 Not run
 ==========
 
 The top has no detailed route, GDS, extraction, sign-off run, power virus
-or IR run, flat timing, scan shift or target check on a final netlist.
-Flat timing across the hierarchy (``scripts/flat_timing.tcl``) needs both
-levels' sign-off runs and has not run. The tile's ECO (``11_eco``) has not
-finished, so no view, GDS or sign-off run comes from it yet. BIST on the
-final netlist is covered at the tile level only, where the netlist runs of
-the bench include the BIST requests; the top's netlist has not run.
-RTL freeze has not been declared.
+or IR run, flat timing, scan shift or target check on a final netlist, so
+skew across the hierarchy is not measured. Flat timing across the
+hierarchy (``scripts/flat_timing.tcl``) needs both levels' sign-off runs
+and has not run. BIST on the final netlist is covered at the tile level
+only, where the netlist runs of the bench include the BIST requests. The
+tile with its top strap pair moved (section 16) has been placed and routed
+in a build folder of its own, but not signed off, and the top has not been
+built on it. RTL freeze has not been declared.

@@ -89,9 +89,11 @@ puts [format "spine from %.2f to %.2f um" $spine_low $spine_high]
 # The nine SRAMs stand in seven columns across the middle of the spine. The
 # partial pair sits westmost, beside the result unit, with its pins facing
 # west. Code banks and the activation and table memories follow as mirrored
-# pairs whose pin edges face a shared 10 um channel, so each pair's interface
+# pairs whose pin edges face a shared 16 um channel, so each pair's interface
 # logic sits between them. A 256x64 pair is stacked in one column. SRAMs are
-# found by master and given their roles by the unit that holds them.
+# found by master and given their roles by the unit that holds them. With
+# 10 um channels, global routing overflowed on M4 in the channel between the
+# activation and table memories, which carries the pins of three SRAMs.
 set wide   [instances_of fakeram_256x128]
 set narrow [instances_of fakeram_256x64]
 
@@ -116,7 +118,7 @@ if {[llength $code] != 4 || [llength $activation] != 1 || [llength $table] != 2 
 set sram_width  [expr {[[[lindex $wide 0] getMaster] getWidth] / double($dbu)}]
 set wide_height [expr {[[[lindex $wide 0] getMaster] getHeight] / double($dbu)}]
 set narrow_height [expr {[[[lindex $narrow 0] getMaster] getHeight] / double($dbu)}]
-set pin_channel 10.0
+set pin_channel 16.0
 set stack_gap   [expr {$wide_height - 2 * $narrow_height}]
 set sram_low    [expr {$spine_middle - $wide_height / 2}]
 

@@ -10,13 +10,14 @@ nine SRAMs, stream ingest, sequencer, result unit, AHB-Lite registers and
 memory BIST. The block is built in ASAP7 for a core clock of 1.0667 GHz at
 SS, 0.63 V, 100 C.
 
-![Routed tile, 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-route-1.png)
+![Routed tile after its ECO, 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-route-2.png)
 
-The design is not signed off. The tile has been routed to GDS with 0 DRC
-markers, and its first whole sign-off run is in `runs/`. The top has been
-taken through its clock tree into global routing, which still overflowed
-when it was stopped, so it has no detailed route, GDS or sign-off run yet. RTL freeze has not been declared, because
-the top's routed timing and power virus have still to be seen.
+The design is not signed off. The tile has been routed to GDS after its
+ECO with 0 DRC markers, and its sign-off run passes every check but IR drop
+(1.2% against 0.6%). The top has been taken through its clock tree and a
+global route without overflow, on the views of that tile, but has no
+detailed route, GDS or sign-off run yet. RTL freeze has not been declared,
+because the top's routed timing and power virus have still to be seen.
 
 ## Targets and results
 
@@ -27,32 +28,32 @@ otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-2 |
-| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-2 |
-| Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-2 |
-| Testbench on RTL | every run passes | 12 of 12 | top-bench-2 |
-| Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 24 of 30 (miss), 19 of 20 | top-bench-2 |
+| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-3 |
+| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-3 |
+| Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-3 |
+| Testbench on RTL | every run passes | 12 of 12 | top-bench-3 |
+| Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-3 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 (miss), 19 of 20 | top-bench-3 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-2 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441 | tile-route-1 |
-| Tile cells | at most 46,000 | 27,811 after synthesis, 30,123 routed | tile-signoff-2 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441 | tile-signoff-3 |
+| Tile cells | at most 46,000 | 27,811 after synthesis, 30,115 routed | tile-signoff-3 |
 | Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 59,929 after synthesis (miss) | top-place-3 |
-| Tile setup and hold, SS and FF, routed | no violation | setup -1.1 ps at SS (miss), hold +2.8 ps at FF | tile-signoff-2 |
-| Tile clock skew | at most 80 ps | 32.6 ps | tile-signoff-2 |
-| Tile clock-pin slew (TT) | at most 60 ps | 22.8 ps | tile-signoff-2 |
-| Tile slew, capacitance, fanout | kit limits | 160 pins over 320 ps at SS (miss) | tile-signoff-2 |
-| Tile DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | tile-signoff-2 |
-| Tile static IR drop at virus power | at most 0.6% | VDD 18.5%, VSS 6.2% (miss) | tile-signoff-2 |
-| Tile virus power | - | 8.14 mW | tile-signoff-2 |
-| Tile outline and utilization | near square at 56% | 78.6 x 86.4 um, 57% placed, 62.5% routed | tile-signoff-2 |
+| Tile setup and hold, SS and FF, routed | no violation | setup +17.3 ps at SS, hold +3.9 ps at FF | tile-signoff-3 |
+| Tile clock skew | at most 80 ps | 28.8 ps | tile-signoff-3 |
+| Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
+| Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-3 |
+| Tile DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | tile-signoff-3 |
+| Tile static IR drop at virus power | at most 0.6% | VDD 1.15%, VSS 1.22% (miss) | tile-signoff-3 |
+| Tile virus power | - | 8.15 mW | tile-signoff-3 |
+| Tile outline and utilization | near square at 56% | 78.6 x 86.4 um, 56.8% placed, 62.6% routed | tile-signoff-3 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.3% routed, top 20.0% placed | tile-signoff-2, top-route-1 |
+| SLVT share | at most 25% of cells | tile 17.5% routed, top 20.0% placed | tile-signoff-3, top-route-2 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
 | Top timing, skew across the hierarchy, IR, DRC, LVS | specification | not run | - |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
-are listed in `runs/README.rst`, section 14.
+are listed in the last section of `runs/README.rst`.
 
 ## Repository
 
