@@ -40,7 +40,7 @@ top-bench-3      RTL simulation       -          -          -       -         - 
 tile-route-2     tile routed, ECO     +17.3      0          +3.9    0         0      30,115 cells, 62.6%
 tile-signoff-3   tile sign-off        +17.3      0          +3.9    0         0      as tile-route-2
 top-cts-2        top tree (trials)    -10.0      -          -2.3    -         -      65,695 cells with tiles
-top-route-2      top global route     -127.9     -          -138.0  0         -      67,610 cells, 16 um channels
+top-route-2      top global route     -148.0     -3,076     -16.6   0         -      70,510 cells, 16 um channels
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -621,7 +621,31 @@ placed                     +20.7           -           59,255 cells, SLVT 20.0%
 clock tree, repaired       -15.6           -7.1        5,338 hold buffers, 67,610 cells
 global route (before       -127.9          -138.0      0 overflow; M2 53%, M4 41%, M6 34%
 repair)                                                of tracks
+global route, repaired     -148.0          -16.6       1,700 hold buffers, 70,510 cells
 =========================  ==============  ==========  ================================
+
+Repair on global-route parasitics took 59 minutes, most of it in hold
+repair, and left setup worse than before it. The worst path is the gating
+check of the parameter skid buffer's clock gate, from its own captured
+data through the ingest block's ready logic and back::
+
+    612.2  ^ u_ingest/u_param_skid/captured_data[129]$_SDFF_PN0_/CLK
+    272.0 1037.8 v u_ingest/place8171/Y (BUFx12f_ASAP7_75t_SL)
+    137.6 1354.3 v u_ingest/u_param_skid/wire17031/Y (BUFx16f_ASAP7_75t_SL)
+    442.1 1379.6   clock network delay (propagated), gate's CLK
+          -148.0   slack (VIOLATED)
+
+Two buffered wires take 410 ps, because the skid buffer stands by the
+parameter stream's pins on the west edge while the queues that its ready
+logic reads sit at the east end of the spine. Three scan inputs of the
+tiles also stay at -114 ps: the tile view carries a setup check on its
+scan inputs, so the top times them at the core period in every mode,
+across up to 300 um from the east edge. The next run needs a register
+slice between the skid buffer and the queues (an RTL change), and scan
+inputs that the tile view does not time in functional mode.
+
+Detailed routing of this database was started at the end of the session
+and is not part of this record.
 
 In this run 42 clock gates were split into 87 more copies, the chains
 changed clock branch 119 times, and balancing left no group early but one

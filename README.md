@@ -50,7 +50,8 @@ otherwise.
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
 | SLVT share | at most 25% of cells | tile 17.5% routed, top 20.0% placed | tile-signoff-3, top-route-2 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
-| Top timing, skew across the hierarchy, IR, DRC, LVS | specification | not run | - |
+| Top setup (SS) and hold (SS and FF) at global route | no violation | setup -148.0 ps, hold -16.6 ps (miss) | top-route-2 |
+| Top routed timing, skew across the hierarchy, IR, DRC, LVS | specification | not run | - |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in the last section of `runs/README.rst`.
