@@ -177,7 +177,13 @@ foreach name $pin_order {
 set m6 [[ord::get_db_tech] findLayer M6]
 set band_period 11.52
 set band_width  3.84
-set band_first  2.296
+# The bands are placed so that the top strap pair sits 1 um under the
+# core's top edge. With the first band at 2.296 um the top pair stood at
+# 81.6 um, and the rows under the pin strip, which hold the busiest logic,
+# drew their current 4 um along the M5 straps (IR drop 1.15% on VDD in run
+# tile-signoff-3).
+set top_pair   [expr {$tile_height - $margin_y - 1.0}]
+set band_first [expr {fmod($top_pair - 5.76 + 1.296, $band_period)}]
 set x_low  0
 set x_high [expr {round($tile_width * $dbu)}]
 for {set low $band_first} {$low + $band_width <= $tile_height} {set low [expr {$low + $band_period}]} {
