@@ -39,6 +39,7 @@ ci-4, ci-5       CI on a clean clone  +0.3       0          -       -         - 
 top-bench-3      RTL simulation       -          -          -       -         -      -
 tile-route-2     tile routed, ECO     +17.3      0          +3.9    0         0      30,115 cells, 62.6%
 tile-signoff-3   tile sign-off        +17.3      0          +3.9    0         0      as tile-route-2
+tile-route-3     tile, top straps     +2.0       0          +3.4    0         0      IR 0.81% / 0.84% (--only ir)
 top-cts-2        top tree (trials)    -10.0      -          -2.3    -         -      65,695 cells with tiles
 top-route-2      top global route     -148.0     -3,076     -16.6   0         -      70,510 cells, 16 um channels
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
@@ -548,9 +549,17 @@ and 896 VDD pins are above the bound. The top M6 strap pair stands at
 input registers, the drain and the port buffers, draw their current 4 um
 along the M5 straps. The floorplan now places the bands so that the top
 pair sits 1 um under the core's top edge (the lowest band moves to the
-bottom edge, and the bands take 8 of 15 gaps, 35.6% of the height). That
-needs the tile and then the top to be built again, and has not been
-signed off.
+bottom edge, and the bands take 8 of 15 gaps, 35.6% of the height).
+
+In run tile-route-3 the tile was built with that floorplan, in a build
+folder of its own, through its ECO (setup +2.0 ps, hold +3.4 ps, 0 DRC
+markers), and ``signoff run --only ir`` read 0.81% on VDD and 0.84% on VSS
+(5.1 and 5.3 mV), with 181 VDD pins over the bound against 896. The
+remaining peak is local: the pins above 82 um read at most 1.4 mV at the
+tile's sides but 4.6 to 5.1 mV between x = 24 and 48 um, where the
+buffers of the control group's pins sit under the middle of the edge.
+That tile has not been signed off as a whole, and the top has not been
+built on it.
 
 The project's own checks passed on the same layout: SLVT 17.5% of 30,115
 cells, outline 78.624 x 86.4 um (1.099), skew 28.8 ps at SS and 16.9 ps at
@@ -644,8 +653,10 @@ across up to 300 um from the east edge. The next run needs a register
 slice between the skid buffer and the queues (an RTL change), and scan
 inputs that the tile view does not time in functional mode.
 
-Detailed routing of this database was started at the end of the session
-and is not part of this record.
+Detailed routing of this database was started on eight threads and
+stopped unfinished: after 26 minutes its first pass had covered 60% of
+the die with 10,543 violations, so a whole route of the top takes more
+than an hour on eight threads.
 
 In this run 42 clock gates were split into 87 more copies, the chains
 changed clock branch 119 times, and balancing left no group early but one
@@ -660,6 +671,5 @@ skew across the hierarchy is not measured. Flat timing across the
 hierarchy (``scripts/flat_timing.tcl``) needs both levels' sign-off runs
 and has not run. BIST on the final netlist is covered at the tile level
 only, where the netlist runs of the bench include the BIST requests. The
-tile with its top strap pair moved (section 16) has been placed and routed
-in a build folder of its own, but not signed off, and the top has not been
-built on it. RTL freeze has not been declared.
+tile with its top strap pair moved (tile-route-3, section 16) has had only
+its IR check, and the top has not been built on it. RTL freeze has not been declared.

@@ -14,7 +14,8 @@ SS, 0.63 V, 100 C.
 
 The design is not signed off. The tile has been routed to GDS after its
 ECO with 0 DRC markers, and its sign-off run passes every check but IR drop
-(1.2% against 0.6%). The top has been taken through its clock tree and a
+(1.2% against 0.6%), and a trial with its top power straps moved read
+0.8%. The top has been taken through its clock tree and a
 global route without overflow, on the views of that tile, but has no
 detailed route, GDS or sign-off run yet. RTL freeze has not been declared,
 because the top's routed timing and power virus have still to be seen.
