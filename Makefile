@@ -14,6 +14,14 @@ OPENROAD := $(PINNED) openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 RTL_DIR   ?= rtl
 RTL_FILES  = $(RTL_DIR)/hayle_pkg.sv $(filter-out $(RTL_DIR)/hayle_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
+# The tile is synthesized from its own modules only, so that a change in
+# the top's logic leaves the routed tile standing. Synthesis stops on a
+# module missing from this list.
+TILE_MODULES = hayle_pkg hayle_clock_gate hayle_nibble_multiplier hayle_outlier_mac \
+	hayle_lane hayle_drain hayle_tile
+RTL_hayle_tile = $(foreach m,$(TILE_MODULES),$(RTL_DIR)/$(m).sv)
+RTL_hayle_gemm = $(RTL_FILES)
+
 # The platform's list is repeated here because make's command line replaces
 # it. DFFHQx4 is added since it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -46,12 +54,12 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" HAYLE_ROOT=$(CURDIR) \
-	HAYLE_RTL="$(abspath $(RTL_FILES))"
+	HAYLE_RTL="$(abspath $(RTL_$(1)))"
 
 SYNTH_RESULT = $(BUILD)/orfs/results/asap7/$(1)/base/1_2_yosys.v
 
 .SECONDEXPANSION:
-$(BUILD)/%/1_synth.sum: $$(RTL_FILES) flow/%/config.mk flow/scripts/plain_netlist.tcl FORCE
+$(BUILD)/%/1_synth.sum: $$(RTL_$$*) flow/%/config.mk flow/scripts/plain_netlist.tcl FORCE
 	$(fingerprint)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sum

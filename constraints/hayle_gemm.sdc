@@ -95,7 +95,12 @@ set_output_delay {*}$fabric_clock -min 0    $bus_outputs
 # ----------------------------------------------------------------------------
 # Chains 0 to 79 run through the tiles and the rest through the top. The
 # fabric registers fill the last two top chains. Each scan port gets 40% of
-# its clock's period each way.
+# its clock's period each way in shift mode. In the other modes the scan
+# inputs carry nothing, since scan_en is low or free only for repair, and
+# they get 10% of the core period: the tiles' timing views keep their
+# scan-input setup arcs in every mode, and a tile at the far end of the
+# spine needs the rest of the period for the wire from the port
+# (top-route-2: -114 ps at 40%).
 set scan_ports [llength [get_ports {scan_in[*]}]]
 set fabric_chains [list [expr {$scan_ports - 2}] [expr {$scan_ports - 1}]]
 set core_scan_inputs    {}
@@ -116,12 +121,13 @@ set core_scan_outputs   [get_ports $core_scan_outputs]
 set fabric_scan_inputs  [get_ports $fabric_scan_inputs]
 set fabric_scan_outputs [get_ports $fabric_scan_outputs]
 
-set_input_delay  {*}$core_clock -max [expr {0.4 * $core_period}] $core_scan_inputs
+set scan_input_share [expr {$sdc_mode eq "shift" ? 0.4 : 0.1}]
+set_input_delay  {*}$core_clock -max [expr {$scan_input_share * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
-set_input_delay  {*}$fabric_clock -max [expr {0.4 * $fabric_period}] $fabric_scan_inputs
+set_input_delay  {*}$fabric_clock -max [expr {$scan_input_share * $fabric_period}] $fabric_scan_inputs
 set_input_delay  {*}$fabric_clock -min 0 $fabric_scan_inputs
 set_output_delay {*}$fabric_clock -max [expr {0.4 * $fabric_period}] $fabric_scan_outputs
 set_output_delay {*}$fabric_clock -min 0 $fabric_scan_outputs

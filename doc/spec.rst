@@ -361,7 +361,11 @@ the rows is 280 - 2 x 75.6 = 128.8 um high. A taller tile shrinks it, down
 to 104 um at 88 um, which still holds the 84 um SRAM columns.
 
 The spine is laid out from west to east. Stream ingest and the result unit
-sit at the west end next to the stream ports. The nine memories stand in
+sit at the west end next to the stream ports. The parameter records pass
+a register slice between the skid buffer at the pins and the record
+queues, because the queues' ready and the skid buffer's ready flop were
+more than one core cycle apart across the spine (run top-route-2). The
+slice adds one cycle to ingest latency and none to throughput. The nine memories stand in
 seven columns between about x = 50 and x = 230 um, the two 256x64 pairs
 stacked. The columns form mirrored pairs whose M4 pins face a shared 10 um
 channel, and one column stands alone. The sequencer, scale buffer, BIST,

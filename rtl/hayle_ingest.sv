@@ -100,6 +100,9 @@ module hayle_ingest
   logic         param_two_left;
   logic         param_three_left;
 
+  logic         skid_valid;
+  logic         skid_ready;
+  logic [129:0] skid_data;
   logic         record_valid;
   logic         record_ready;
   logic [129:0] record_data;
@@ -245,9 +248,29 @@ module hayle_ingest
     .drop           (param_drop),
     .flush          (flush),
     .allow          (param_allow),
-    .out_valid      (record_valid),
-    .out_ready      (record_ready),
-    .out_data       (record_data)
+    .out_valid      (skid_valid),
+    .out_ready      (skid_ready),
+    .out_data       (skid_data)
+  );
+
+  // The parameter pins sit at the west edge of the spine and the record
+  // queues by their consumers at the east end, so one core cycle does not
+  // cover the queues' ready to the skid buffer's ready flop and its entry
+  // clock gates (top-route-2: -148 ps at global route). A register slice
+  // takes a cycle each way.
+  hayle_register_slice #(
+    .WIDTH (130)
+  ) u_param_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .flush     (flush),
+    .in_valid  (skid_valid),
+    .in_ready  (skid_ready),
+    .in_data   (skid_data),
+    .out_valid (record_valid),
+    .out_ready (record_ready),
+    .out_data  (record_data)
   );
 
   hayle_order_tracker u_order (
