@@ -22,13 +22,16 @@ sdc  = ["constraints/hayle_gemm.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # ---- clock, reset, test and scan ports in func
-# Scan ports carry no data in func, but the constraints still time them at
-# 40% of the core period, so that capture paths are covered. Clocks, resets
-# and the test controls are held to the specification's driver and load.
+# Scan ports carry no data in func. The constraints time the scan outputs
+# at 40% of the core period and the scan inputs at 10%, because the tiles'
+# timing views keep their scan-input setup arcs in every mode and the
+# farthest tile needs the rest of the period for the wire from the port.
+# Clocks, resets and the test controls are held to the specification's
+# driver and load.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.375]
+input_ns  = [0.0, 0.09375]
 output_ns = [0.0, 0.375]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -61,13 +64,14 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ---- port budgets beyond the specification's
-# Scan ports get 40% of their clock's period each way, and in shift mode the
-# functional ports keep their functional budgets. Clocks, resets and test
-# controls have the specification's driver and load.
+# Scan outputs get 40% of their clock's period each way, and scan inputs
+# 10% in func (above); in shift mode the functional ports keep their
+# functional budgets. Clocks, resets and test controls have the
+# specification's driver and load.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.375]
+input_ns  = [0.0, 0.09375]
 output_ns = [0.0, 0.375]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
