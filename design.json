@@ -18,6 +18,7 @@
     "rtl/hayle_outlier_mac.sv",
     "rtl/hayle_partial_memory.sv",
     "rtl/hayle_queue.sv",
+    "rtl/hayle_register_slice.sv",
     "rtl/hayle_registers.sv",
     "rtl/hayle_reset_sync.sv",
     "rtl/hayle_result_unit.sv",
