@@ -42,6 +42,8 @@ tile-signoff-3   tile sign-off        +17.3      0          +3.9    0         0 
 tile-route-3     tile, top straps     +2.0       0          +3.4    0         0      IR 0.81% / 0.84% (--only ir)
 top-cts-2        top tree (trials)    -10.0      -          -2.3    -         -      65,695 cells with tiles
 top-route-2      top global route     -148.0     -3,076     -16.6   0         -      70,510 cells, 16 um channels
+tile-signoff-4   tile sign-off        +2.0       0          +3.4    0         0      30,121 cells, IR 0.81% / 0.84%
+top-bench-4      RTL simulation       -          -          -       -         -      -
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -662,7 +664,65 @@ In this run 42 clock gates were split into 87 more copies, the chains
 changed clock branch 119 times, and balancing left no group early but one
 group 56.6 ps late, which buffers in front of clock pins cannot correct.
 
-19 Not run
+19 tile-signoff-4: whole sign-off run of the tile with the top strap pair
+==========================================================================
+
+The tile of run tile-route-3 was built from the committed scripts, so its
+stages were taken into the flow's build folder after its floorplan and
+power grid had been written again from the committed scripts and compared
+equal, byte for byte, with those of the trial. Its three timing views and
+abstract were then written, one corner a session, and the top's run
+top-route-3 is built on them. ``signoff run signoff/hayle_tile.toml --record`` ran on it
+in 31 minutes on five cores and ended SIGNOFF OPEN, with IR drop the one
+miss (listed in ``signoff/pending``). The main results are listed in the
+following table.
+
+==========================  ============================  ==============================
+Check                       Result                        tile-signoff-3
+==========================  ============================  ==============================
+slack                       setup +2.0 ps SS, hold        +17.3 ps, +3.9 ps
+                            +3.4 ps FF
+ir (VDD, VSS)               0.81%, 0.84% (0.6% allowed)   1.15%, 1.22%
+virus power                 8.14 mW                       8.15 mW
+placed cells, utilization   30,121, 62.6%                 30,115, 62.6%
+electrical, clocks, drc,    passed                        passed
+lvs, equiv, rtl, gatesim,
+bench, mutants
+==========================  ============================  ==============================
+
+The worst pins are g_lane[1].u_lane/place892 at (31.5, 85.3) um on VDD
+(5.08 mV) and place1117 at (30.7, 85.6) um on VSS (5.29 mV), both among
+the buffers of the control group's pins under the middle of the spine
+edge. A fix has to spread those buffers or add straps between the pins,
+and then the top has to be built again on the new views, which did not
+fit in this run.
+
+The project's own checks passed on the same layout: SLVT 17.3% of 30,121
+cells, outline 78.624 x 86.4 um (1.099), skew 28.8 ps at SS and 20.5 ps at
+FF, and the scan shift through all ten chains of the ECO netlist, longest
+441 flip-flops, in 505 cycles.
+
+20 top-bench-4: register slice on the parameter records
+=======================================================
+
+A register slice (``hayle_register_slice``, registered valid, data and
+ready, emptied by a flush) now stands between the parameter skid buffer
+and the record queues, so the ready loop of section 18 takes one cycle
+each way across the spine. ``signoff run --only design,bench,coverage,mutants``
+passed the design and bench checks with the workload unchanged at 63,044
+weights per thousand cycles. The slice adds one cycle to ingest latency.
+
+The mutation check caught 26 of 30 mutants over all modules and 19 of 20
+in control logic. The new module moved the draw by one place. Mutant 13
+(the code skid buffer's entry clock gate enabled during reset, survivor 12
+in run top-bench-3) was proved this time to change no output, and was
+replaced. The survivors are the partial-memory strip address, the outlier
+seed compare of u_tile_7 lane 2, the scale-buffer clock gate's reset term
+and bit 74 of the activation memory's held read data, as in section 14,
+and the room_pop term of the code skid buffer among the control mutants.
+No test was added for them in this run.
+
+21 Not run
 ==========
 
 The top has no detailed route, GDS, extraction, sign-off run, power virus
