@@ -29,27 +29,27 @@ otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-3 |
-| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-3 |
-| Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-3 |
+| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-4 |
+| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-4 |
+| Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-4 |
 | Testbench on RTL | every run passes | 12 of 12 | top-bench-3 |
-| Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-3 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 (miss), 19 of 20 | top-bench-3 |
+| Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-4 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | top-bench-4 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-2 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441 | tile-signoff-3 |
-| Tile cells | at most 46,000 | 27,811 after synthesis, 30,115 routed | tile-signoff-3 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441 | tile-signoff-4 |
+| Tile cells | at most 46,000 | 27,811 after synthesis, 30,121 routed | tile-signoff-4 |
 | Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 59,929 after synthesis (miss) | top-place-3 |
-| Tile setup and hold, SS and FF, routed | no violation | setup +17.3 ps at SS, hold +3.9 ps at FF | tile-signoff-3 |
-| Tile clock skew | at most 80 ps | 28.8 ps | tile-signoff-3 |
+| Tile setup and hold, SS and FF, routed | no violation | setup +2.0 ps at SS, hold +3.4 ps at FF | tile-signoff-4 |
+| Tile clock skew | at most 80 ps | 28.8 ps | tile-signoff-4 |
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
-| Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-3 |
-| Tile DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | tile-signoff-3 |
-| Tile static IR drop at virus power | at most 0.6% | VDD 1.15%, VSS 1.22% (miss) | tile-signoff-3 |
-| Tile virus power | - | 8.15 mW | tile-signoff-3 |
-| Tile outline and utilization | near square at 56% | 78.6 x 86.4 um, 56.8% placed, 62.6% routed | tile-signoff-3 |
+| Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-4 |
+| Tile DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | tile-signoff-4 |
+| Tile static IR drop at virus power | at most 0.6% | VDD 0.81%, VSS 0.84% (miss) | tile-signoff-4 |
+| Tile virus power | - | 8.14 mW | tile-signoff-4 |
+| Tile outline and utilization | near square at 56% | 78.6 x 86.4 um, 56.8% placed, 62.6% routed | tile-signoff-4 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.5% routed, top 20.0% placed | tile-signoff-3, top-route-2 |
+| SLVT share | at most 25% of cells | tile 17.3% routed, top 20.0% placed | tile-signoff-4, top-route-2 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
 | Top setup (SS) and hold (SS and FF) at global route | no violation | setup -148.0 ps, hold -16.6 ps (miss) | top-route-2 |
 | Top routed timing, skew across the hierarchy, IR, DRC, LVS | specification | not run | - |
