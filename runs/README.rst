@@ -44,6 +44,7 @@ top-cts-2        top tree (trials)    -10.0      -          -2.3    -         - 
 top-route-2      top global route     -148.0     -3,076     -16.6   0         -      70,510 cells, 16 um channels
 tile-signoff-4   tile sign-off        +2.0       0          +3.4    0         0      30,121 cells, IR 0.81% / 0.84%
 top-bench-4      RTL simulation       -          -          -       -         -      -
+tile-ir-1        tile trial, decaps   -2.6       -          +11.4   0         -      IR 0.54% / 0.53% at 10_final
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -722,7 +723,58 @@ and bit 74 of the activation memory's held read data, as in section 14,
 and the room_pop term of the code skid buffer among the control mutants.
 No test was added for them in this run.
 
-21 Not run
+21 tile-ir-1: decaps under the control pins
+===========================================
+
+The drop of section 19 comes from current density, not from a gap in the
+grid. All 15 M5 strap pairs run to the top row at the same 5.4 um pitch,
+and every rail has its via stack at every strap. In the top six rows
+between x = 28 and 44 um, 427 cells draw 352 uW, 13.6 uW/um2 against the
+tile's mean of 1.21. About 320 uW of it is in some 60 BUFx5 to BUFx10
+buffers with fanouts of 15 to 45, which timing-driven placement inserted
+for the broadcast trees of the control group and packed under their pins.
+An estimate with ``analyze_power_grid`` at the same 60 feed points, which
+read 5.10 / 5.40 mV where sign-off read 5.08 / 5.29 mV, left 1.59 mV with
+the M1 and M2 rails set to zero resistance and 3.4 to 5.0 mV with any other
+part set to zero, so most of the drop is along the rails between straps.
+
+The floorplan now places locked DECAPx10 cells in the middle 2.4 um of each
+gap between M5 strap pairs, in the top 12 rows, from 10.8 um left of the
+first control pin to 10.8 um right of the last (137 cells). The buffer
+trees then spread out and stay within 1.4 um of a strap pair. A partial
+placement blockage did not serve, because legalization treats it as a full
+one and empties the stretch. Variants were compared with the same estimate
+on the placed tile, as listed in the following table.
+
+=============================================  ================
+Variant (placed tile, estimate)                VDD / VSS (mV)
+=============================================  ================
+without decaps                                 5.43 / 5.79
+decap in every other slot, 8 rows              4.30 / 3.90
+decap in every other slot, 12 rows             3.64 / 4.00
+middle of each strap gap, 16 rows              3.55 / 3.80
+middle of each strap gap, 12 rows (chosen)     3.55 / 3.49
+=============================================  ================
+
+A trial tile with the change was built in a folder of its own from the
+floorplan to ``10_final``: 0 detailed-route violations, setup -2.6 ps and
+hold +11.4 ps in the flow's report (the committed tile read -18.0 ps and
++11.7 ps at the same stage, before its ECO). ``signoff run --only ir`` on
+it read the results in the following table, with 8.19 mW of virus power.
+
+=====  =============================  =================================
+Net    tile-signoff-4 (11_eco)        trial (10_final)
+=====  =============================  =================================
+VDD    5.08 mV, 0.81%                 3.41 mV, 0.54%
+VSS    5.29 mV, 0.84%                 3.31 mV, 0.53%
+=====  =============================  =================================
+
+The trial's ECO, a whole sign-off run and the views were not run, so the
+tile of section 19 stays the built and signed-off one. The floorplan
+check, the flow check and ``signoff run --early`` passed on the trial's
+placed tile. The decaps' leakage was not measured.
+
+23 Not run
 ==========
 
 The top has no detailed route, GDS, extraction, sign-off run, power virus

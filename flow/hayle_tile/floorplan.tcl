@@ -200,6 +200,78 @@ tapcell \
     -endcap_master TAPCELL_ASAP7_75t_L
 
 # ============================================================================
+# Decaps under the control pins
+# ============================================================================
+# Timing-driven placement builds the broadcast trees of the control group
+# from BUFx5 to BUFx10 buffers and packs them into the top rows under their
+# pins. There they drew about 11 times the tile's mean current density, and
+# the static drop reached 0.81% on VDD and 0.84% on VSS in run
+# tile-signoff-4 (limit 0.6%), most of it along the rails between strap
+# pairs. Decaps fill the middle of each gap between M5 strap pairs in the
+# top rows of that stretch, so the trees spread out and sit within 1.4 um of
+# a strap pair. A partial placement blockage would act in global placement
+# only, since legalization treats it as a full one and empties the stretch.
+set decap_margin 10.8
+set decap_rows   12
+set decap_span   2
+set decap_master [$db findMaster DECAPx10_ASAP7_75t_R]
+set decap_width  [$decap_master getWidth]
+
+set control_low  $tile_width
+set control_high 0.0
+foreach name [concat $control_group {clk}] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set control_low  [expr {min($control_low, [$box xMin] / double($dbu))}]
+    set control_high [expr {max($control_high, [$box xMax] / double($dbu))}]
+}
+set decap_low  [expr {$control_low - $decap_margin}]
+set decap_high [expr {$control_high + $decap_margin}]
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set decap_bottom [expr {[$core yMax] - $decap_rows * $row_height}]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        lappend fixed [$inst getBBox]
+    }
+}
+
+set decaps 0
+foreach left [lrange $pairs 0 end-1] right [lrange $pairs 1 end] {
+    set centre [expr {round(([lindex $left 1] + [lindex $right 0]) / 2 * $dbu)}]
+    if {$centre < $decap_low * $dbu || $centre > $decap_high * $dbu} continue
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $decap_bottom} continue
+        set site_width [[$row getSite] getWidth]
+        set x [expr {$centre - $decap_span * $decap_width / 2 - [$row_box xMin]}]
+        set x [expr {[$row_box xMin] + $x / $site_width * $site_width}]
+        for {set slot 0} {$slot < $decap_span} {incr slot} {
+            set clear 1
+            foreach box $fixed {
+                if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] &&
+                    [$box xMin] < $x + $decap_width && [$box xMax] > $x} {
+                    set clear 0
+                    break
+                }
+            }
+            # Locked, not fixed, since the ECO's filler removal takes every
+            # spacer cell that is not locked.
+            if {$clear} {
+                set decap [odb::dbInst_create $block $decap_master "spine_decap_$decaps"]
+                $decap setOrient [$row getOrient]
+                $decap setLocation $x [$row_box yMin]
+                $decap setPlacementStatus LOCKED
+                incr decaps
+            }
+            incr x $decap_width
+        }
+    }
+}
+puts [format "%d decaps from %.2f to %.2f um, %d rows deep" $decaps $decap_low $decap_high $decap_rows]
+
+# ============================================================================
 # Lane columns
 # ============================================================================
 # The four lanes are placed as four columns under their pin groups, so that
