@@ -45,6 +45,7 @@ top-route-2      top global route     -148.0     -3,076     -16.6   0         - 
 tile-signoff-4   tile sign-off        +2.0       0          +3.4    0         0      30,121 cells, IR 0.81% / 0.84%
 top-bench-4      RTL simulation       -          -          -       -         -      -
 tile-ir-1        tile trial, decaps   -2.6       -          +11.4   0         -      IR 0.54% / 0.53% at 10_final
+top-route-3      top global route     -297.9     -          -116.4  13        -      59,844 cells placed; stopped in repair
 ===============  ===================  =========  =========  ======  ========  =====  ===============================
 
 2 top-synth-1: first synthesis and the lane count
@@ -774,6 +775,59 @@ tile of section 19 stays the built and signed-off one. The floorplan
 check, the flow check and ``signoff run --early`` passed on the trial's
 placed tile. The decaps' leakage was not measured.
 
+22 top-route-3: top on the tile of section 19, with the register slice
+=======================================================================
+
+The top was built by ``make top`` on the views of section 19, with the
+register slice of section 20 and the scan inputs at 10% of the core period
+outside shift mode. It was stopped during the repair of its global-route
+stage, so it has no saved global route, and detailed routing did not
+start. The results are listed in the following table.
+
+=========================  ==============  ==========  ===================================
+Stage                      Setup WNS (ps)  Hold (ps)   Other
+=========================  ==============  ==========  ===================================
+placed                     +20.9           -           59,844 cells
+clock tree, repaired       -13.4           -1.4        TNS -73.6 ps
+global route, 50 rounds    -297.9          -116.4      13 overflow (M4 1, M7 12), 66 min
+(before repair)
+global route, 3 rounds     -83.6           -           141 overflow, separate session
+(before repair)
+=========================  ==============  ==========  ===================================
+
+The router ran all 50 extra rounds and left 13 overflow, where the run of
+section 18 converged after 15. The rounds slowed from under one minute to
+five. After three rounds, 79 of the 141 overflowing gcells had no
+horizontal capacity at all: they lie over the code memories, where the
+SRAMs block M2 and M4, on the rows of the spine's M6 strap pairs
+(0.672 um, wider than a 0.57 um gcell). A trial with the M6 straps of each
+pair 2.7 um apart, built from the power grid on in a folder of its own, gave
+the same placement and clock tree and ended its 50 rounds with no
+horizontal overflow but the same 12 on M7 (setup -293.5 ps, hold -40.1 ps
+before repair). The M7 strap pairs (1.632 um) leave zero-capacity columns
+over the tiles in the same way, and M7 is the top's only vertical layer
+there. Splitting the M7 pairs is the next change to try; the M6 change was
+not committed.
+
+The worst setup paths after three rounds are gating checks of clock gates
+in the ingest queues, the scale buffer and the activation memory, all
+reached by the synchronized core reset through the ``~rst_n`` term of
+their enables::
+
+    556.3  ^ u_core_reset/retime_second_n$_DFF_P_/CLK
+    697.6  v u_core_reset/_5_/Y (AO21x2, fanout 16)
+   1151.9  v place7830/Y (BUFx6f, fanout 79), six buffers in all
+   1286.5  ^ u_ingest/u_table_queue/g_entry[1].u_gate/u_icg/ENA
+   1270.1    gate's CLK, 350.1 ps of clock latency
+            -83.6   slack (VIOLATED)
+
+The reset tree spans the spine in six buffers (about 450 ps), and the clock
+gates are clocked about 200 ps before the registers, so the gating check
+has about half a period for it. This calls for a retimed copy of the core
+reset per region of the spine (an RTL change), and RTL freeze is therefore
+not declared. The parameter skid buffer's loop of section 18 and the tile
+scan inputs are no longer among the failing paths.
+
 23 Not run
 ==========
 
@@ -783,5 +837,6 @@ skew across the hierarchy is not measured. Flat timing across the
 hierarchy (``scripts/flat_timing.tcl``) needs both levels' sign-off runs
 and has not run. BIST on the final netlist is covered at the tile level
 only, where the netlist runs of the bench include the BIST requests. The
-tile with its top strap pair moved (tile-route-3, section 16) has had only
-its IR check, and the top has not been built on it. RTL freeze has not been declared.
+tile with the decaps of section 21 has not had its ECO, views or a whole
+sign-off run, and the top has not been built on it. RTL freeze has not
+been declared.

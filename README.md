@@ -10,15 +10,17 @@ nine SRAMs, stream ingest, sequencer, result unit, AHB-Lite registers and
 memory BIST. The block is built in ASAP7 for a core clock of 1.0667 GHz at
 SS, 0.63 V, 100 C.
 
-![Routed tile after its ECO, 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-route-2.png)
+![Routed tile after its ECO (run tile-signoff-4), 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-signoff-4.png)
 
 The design is not signed off. The tile has been routed to GDS after its
-ECO with 0 DRC markers, and its sign-off run passes every check but IR drop
-(1.2% against 0.6%), and a trial with its top power straps moved read
-0.8%. The top has been taken through its clock tree and a
-global route without overflow, on the views of that tile, but has no
-detailed route, GDS or sign-off run yet. RTL freeze has not been declared,
-because the top's routed timing and power virus have still to be seen.
+ECO with 0 DRC markers, and its whole sign-off run passes every check but
+IR drop (0.81% against 0.6%). The floorplan now spreads the control pins'
+buffer trees with decaps, and a trial built with it read 0.54%, but that
+tile has not been rebuilt and signed off. The top has been taken through
+its clock tree and global route on the views of the signed-off tile, but
+has no detailed route, GDS or sign-off run yet. RTL freeze has not been
+declared, because the top's routed timing calls for a retimed core reset
+in each region of the spine.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ otherwise.
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
 | SLVT share | at most 25% of cells | tile 17.3% routed, top 20.0% placed | tile-signoff-4, top-route-2 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
-| Top setup (SS) and hold (SS and FF) at global route | no violation | setup -148.0 ps, hold -16.6 ps (miss) | top-route-2 |
+| Top setup (SS) and hold (SS) at global route, before repair | no violation | setup -297.9 ps, hold -116.4 ps, 13 overflow (miss) | top-route-3 |
 | Top routed timing, skew across the hierarchy, IR, DRC, LVS | specification | not run | - |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
