@@ -20,6 +20,7 @@
     "rtl/hayle_queue.sv",
     "rtl/hayle_register_slice.sv",
     "rtl/hayle_registers.sv",
+    "rtl/hayle_reset_copy.sv",
     "rtl/hayle_reset_sync.sv",
     "rtl/hayle_result_unit.sv",
     "rtl/hayle_sequencer.sv",

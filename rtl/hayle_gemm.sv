@@ -55,6 +55,7 @@ module hayle_gemm (
   // ==========================================================================
 
   logic core_reset_n;
+  logic core_retime_n;
   logic fabric_reset_n;
   logic core_reset_fabric_n;
   logic fabric_reset_core_n;
@@ -63,28 +64,116 @@ module hayle_gemm (
     .clk         (core_clk),
     .reset_pin_n (core_rst_n),
     .test_mode   (test_mode),
-    .reset_n     (core_reset_n)
+    .reset_n     (core_reset_n),
+    .retime_n    (core_retime_n)
   );
 
   hayle_reset_sync u_fabric_reset (
     .clk         (fabric_clk),
     .reset_pin_n (fabric_rst_n),
     .test_mode   (test_mode),
-    .reset_n     (fabric_reset_n)
+    .reset_n     (fabric_reset_n),
+    .retime_n    ()
   );
 
   hayle_reset_sync u_core_reset_fabric (
     .clk         (fabric_clk),
     .reset_pin_n (core_rst_n),
     .test_mode   (test_mode),
-    .reset_n     (core_reset_fabric_n)
+    .reset_n     (core_reset_fabric_n),
+    .retime_n    ()
   );
 
   hayle_reset_sync u_fabric_reset_core (
     .clk         (core_clk),
     .reset_pin_n (fabric_rst_n),
     .test_mode   (test_mode),
-    .reset_n     (fabric_reset_core_n)
+    .reset_n     (fabric_reset_core_n),
+    .retime_n    ()
+  );
+
+  // ---- a copy of the core reset's second retiming stage for each spine
+  // region, and one in each tap below
+  logic control_reset_n;
+  logic bist_reset_n;
+  logic ingest_reset_n;
+  logic sequencer_reset_n;
+  logic code_memory_reset_n;
+  logic activation_memory_reset_n;
+  logic table_memory_reset_n;
+  logic outlier_bus_reset_n;
+  logic result_unit_reset_n;
+
+  hayle_reset_copy u_control_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (control_reset_n)
+  );
+
+  hayle_reset_copy u_bist_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (bist_reset_n)
+  );
+
+  hayle_reset_copy u_ingest_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (ingest_reset_n)
+  );
+
+  hayle_reset_copy u_sequencer_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (sequencer_reset_n)
+  );
+
+  hayle_reset_copy u_code_memory_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (code_memory_reset_n)
+  );
+
+  hayle_reset_copy u_activation_memory_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (activation_memory_reset_n)
+  );
+
+  hayle_reset_copy u_table_memory_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (table_memory_reset_n)
+  );
+
+  hayle_reset_copy u_outlier_bus_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (outlier_bus_reset_n)
+  );
+
+  hayle_reset_copy u_result_unit_reset (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+    .reset_n    (result_unit_reset_n)
   );
 
   // ==========================================================================
@@ -127,7 +216,7 @@ module hayle_gemm (
     .hrdata                (hrdata),
     .irq                   (irq),
     .core_clk              (core_clk),
-    .core_reset_n          (core_reset_n),
+    .core_reset_n          (control_reset_n),
     .fabric_reset_core_n   (fabric_reset_core_n),
     .layer_start           (layer_start),
     .layer_groups          (layer_groups),
@@ -162,7 +251,7 @@ module hayle_gemm (
 
   hayle_bist u_bist (
     .clk                  (core_clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (bist_reset_n),
     .start                (bist_start),
     .stop                 (~fabric_reset_core_n),
     .active               (bist_active),
@@ -206,7 +295,7 @@ module hayle_gemm (
 
   hayle_ingest u_ingest (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (ingest_reset_n),
     .scan_en             (scan_en),
     .s_code_tvalid       (s_code_tvalid),
     .s_code_tready       (s_code_tready),
@@ -279,7 +368,7 @@ module hayle_gemm (
 
   hayle_sequencer u_sequencer (
     .clk                     (core_clk),
-    .rst_n                   (core_reset_n),
+    .rst_n                   (sequencer_reset_n),
     .scan_en                 (scan_en),
     .fabric_reset_n          (fabric_reset_core_n),
     .layer_start             (layer_start),
@@ -349,7 +438,7 @@ module hayle_gemm (
 
   hayle_code_memory u_code_memory (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (code_memory_reset_n),
     .layer_start     (layer_start),
     .layer_running   (layer_running),
     .layer_groups    (layer_groups),
@@ -375,7 +464,7 @@ module hayle_gemm (
 
   hayle_activation_memory u_activation_memory (
     .clk                    (core_clk),
-    .rst_n                  (core_reset_n),
+    .rst_n                  (activation_memory_reset_n),
     .scan_en                (scan_en),
     .layer_start            (layer_start),
     .layer_running          (layer_running),
@@ -410,7 +499,7 @@ module hayle_gemm (
 
   hayle_table_memory u_table_memory (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (table_memory_reset_n),
     .scan_en           (scan_en),
     .layer_start       (layer_start),
     .layer_running     (layer_running),
@@ -437,7 +526,7 @@ module hayle_gemm (
 
   hayle_outlier_bus u_outlier_bus (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (outlier_bus_reset_n),
     .layer_start       (layer_start),
     .layer_running     (layer_running),
     .outlier_valid     (outlier_valid),
@@ -498,10 +587,19 @@ module hayle_gemm (
     logic [2:0]   column_outlier_act_index;
     logic [7:0]   column_outlier_act;
     logic         column_clear;
+    logic         column_tap_reset_n;
+
+    hayle_reset_copy u_tap_reset (
+      .clk        (core_clk),
+      .test_mode  (test_mode),
+      .retime_n   (core_retime_n),
+    .bypass_n   (core_reset_n),
+      .reset_n    (column_tap_reset_n)
+    );
 
     hayle_tap u_tap (
       .clk                       (core_clk),
-      .rst_n                     (core_reset_n),
+      .rst_n                     (column_tap_reset_n),
       .bin_valid                 (spine_bin_valid),
       .bin_codes                 ({spine_codes[32*(c+4) +: 32], spine_codes[32*c +: 32]}),
       .bin_act_even              (spine_act_even),
@@ -834,7 +932,7 @@ module hayle_gemm (
 
   hayle_result_unit u_result_unit (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (result_unit_reset_n),
     .scan_en           (scan_en),
     .m_res_tvalid      (m_res_tvalid),
     .m_res_tready      (m_res_tready),

@@ -6,7 +6,8 @@ module hayle_reset_sync (
   input  logic clk,
   input  logic reset_pin_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic retime_n
 );
 
   logic first_reset;
@@ -43,5 +44,10 @@ module hayle_reset_sync (
   end
 
   assign reset_n = test_mode ? reset_pin_n : retime_second_n;
+
+  // The first retiming stage feeds the registered copies of a reset that
+  // spans several regions (hayle_reset_copy). Each copy stands in parallel
+  // with the second stage, so it changes on the same edge as reset_n.
+  assign retime_n = retime_first_n;
 
 endmodule
