@@ -264,10 +264,10 @@ the other one by a synchronizer that asserts at once and releases after two
 edges, built from the kit's asynchronous-reset flip-flops, followed by two
 retiming flip-flops. The logic and the stream ports that it gates therefore
 change on a clock edge. The core reset's second retiming flip-flop has a
-copy in each spine region and in each distribution tap
-(``hayle_reset_copy``), each fed by the first retiming flip-flop and placed
-among its own loads, so that no reset tree crosses the spine; the copies
-change on the same edge as the synchronizer's output. Every flip-flop outside the synchronizers has a
+copy in each spine region other than the control unit and in each
+distribution tap (``hayle_reset_copy``). Each copy is fed by the first
+retiming flip-flop and placed among its own loads, so no reset tree crosses
+the spine, and it changes on the same edge as the synchronizer's output. Every flip-flop outside the synchronizers has a
 synchronous reset. Each tile registers its reset port once more, because
 the port keeps only the spine-port budget of half a period, so a tile
 enters and leaves reset one cycle after its spine tap. In test mode the pins act directly. A reset must be held

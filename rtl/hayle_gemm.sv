@@ -93,8 +93,7 @@ module hayle_gemm (
   );
 
   // ---- a copy of the core reset's second retiming stage for each spine
-  // region, and one in each tap below
-  logic control_reset_n;
+  // region other than the control unit, and one in each tap below
   logic bist_reset_n;
   logic ingest_reset_n;
   logic sequencer_reset_n;
@@ -104,19 +103,11 @@ module hayle_gemm (
   logic outlier_bus_reset_n;
   logic result_unit_reset_n;
 
-  hayle_reset_copy u_control_reset (
-    .clk        (core_clk),
-    .test_mode  (test_mode),
-    .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
-    .reset_n    (control_reset_n)
-  );
-
   hayle_reset_copy u_bist_reset (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (bist_reset_n)
   );
 
@@ -124,7 +115,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (ingest_reset_n)
   );
 
@@ -132,7 +123,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (sequencer_reset_n)
   );
 
@@ -140,7 +131,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (code_memory_reset_n)
   );
 
@@ -148,7 +139,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (activation_memory_reset_n)
   );
 
@@ -156,7 +147,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (table_memory_reset_n)
   );
 
@@ -164,7 +155,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (outlier_bus_reset_n)
   );
 
@@ -172,7 +163,7 @@ module hayle_gemm (
     .clk        (core_clk),
     .test_mode  (test_mode),
     .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
     .reset_n    (result_unit_reset_n)
   );
 
@@ -216,7 +207,7 @@ module hayle_gemm (
     .hrdata                (hrdata),
     .irq                   (irq),
     .core_clk              (core_clk),
-    .core_reset_n          (control_reset_n),
+    .core_reset_n          (core_reset_n),
     .fabric_reset_core_n   (fabric_reset_core_n),
     .layer_start           (layer_start),
     .layer_groups          (layer_groups),
@@ -593,7 +584,7 @@ module hayle_gemm (
       .clk        (core_clk),
       .test_mode  (test_mode),
       .retime_n   (core_retime_n),
-    .bypass_n   (core_reset_n),
+    .bypass_n   (core_rst_n),
       .reset_n    (column_tap_reset_n)
     );
 

@@ -12,7 +12,10 @@
 // retiming stage to the copies crosses the spine. Each copy is an instance
 // of its own, and synthesis keeps the hierarchy, so equal copies are not
 // merged into one register. In test mode the copy is bypassed, as the
-// synchronizer is, and the reset pin controls the region directly.
+// synchronizer is, and the reset pin controls the region directly. The
+// bypass takes the pin itself rather than the synchronizer's output, so the
+// flow, which leaves test_mode free, sees no path from the synchronizer
+// across the spine, and the pin's paths are bounded by the shift period.
 module hayle_reset_copy (
   input  logic clk,
   input  logic test_mode,
