@@ -136,6 +136,18 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
         puts "routing again without the wires of [$net getName]"
     }
+
+    # The stopped run leaves half-finished wires behind, which the next run
+    # may not clean up: 198 violations stayed through 64 iterations of a
+    # tile in tile-signoff-5. Every signal net is therefore routed again from
+    # its guides.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "routing again without the wires of all $cleared signal nets"
 }
 
 # ============================================================================
