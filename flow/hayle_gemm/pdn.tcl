@@ -90,6 +90,49 @@ dict for {low high} $rows {
     }
 }
 
+# ---- every other M6 pair over the SRAM rows
+# East-west routes cross the SRAM rows on M6 alone, since the SRAMs block
+# M1 to M4. With a pair every 5.4 um there, a trial global route of the
+# placed top left 133 of its 198 overflow on M6 after three rounds; with
+# every other pair left out it left 44 of 63. The grid is built once to find
+# the rows, then again with obstructions on every other pair, and the M5
+# straps reach the SRAM pins from the pairs that remain.
+set sram_low  [$die yMax]
+set sram_high [$die yMin]
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set sram_low  [expr {min($sram_low, [$box yMin])}]
+    set sram_high [expr {max($sram_high, [$box yMax])}]
+}
+
+pdngen
+
+set m6_rows {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+            if {[$wire yMax] < $sram_low || [$wire yMin] > $sram_high} continue
+            lappend m6_rows [list [$wire yMin] [$wire yMax]]
+        }
+    }
+}
+set m6_rows [lsort -unique -integer -index 0 $m6_rows]
+pdngen -ripup
+
+set m6_layer  [$tech findLayer M6]
+set m6_margin [expr {round(0.05 * $dbu)}]
+set index 0
+foreach row $m6_rows {
+    if {[expr {($index / 2) % 2}] == 1} {
+        lappend keep_outs [odb::dbObstruction_create $block $m6_layer [$die xMin] \
+            [expr {[lindex $row 0] - $m6_margin}] [$die xMax] [expr {[lindex $row 1] + $m6_margin}]]
+    }
+    incr index
+}
+puts "[llength $m6_rows] M6 straps over the SRAM rows, every other pair left out"
+
 pdngen
 
 foreach keep_out $keep_outs {
