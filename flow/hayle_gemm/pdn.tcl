@@ -22,15 +22,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Bumps stand at (20 + 40i, 20 + 40j) um. Each bump column gets a VDD and VSS
 # pair on M9 and each bump row a pair on M8, centred under the bumps, so a
-# 16 um pad reaches both straps of its pair. M7 straps cover the whole die,
-# VDD and VSS alternating every 10 um, and land on every M6 power pin of the
-# tiles below. The top adds no strap below M7 over a tile.
+# 16 um pad reaches both straps of its pair. M7 pairs repeat every 20 um over
+# the whole die and land on every M6 power pin of the tiles below. The top
+# adds no strap below M7 over a tile. The M7 pair's VDD strap stands over the
+# tile's densest current, under its control pins: 10 um from it, the tile's
+# drop rose from 0.54% to 0.606% (run tile-signoff-5).
 #
 # The spine's M6 and the M7 straps stand apart from their partner net
 # rather than in abutting pairs. An abutting pair (0.672 um on M6, 1.632 um
 # on M7) is wider than a global-routing cell (0.57 um), so it left whole
 # columns and rows of cells with no routing capacity, where global route
-# could not clear its overflow (run top-route-3).
+# could not clear its overflow (run top-route-3). The 1.2 um between the M7
+# straps keeps at least one cell of capacity between them.
 set mesh_width   1.6
 set mesh_spacing 2.0
 set mesh_offset  [expr {20.0 - $mesh_width - $mesh_spacing / 2}]
@@ -41,7 +44,7 @@ add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.728 \
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 1.2   -pitch 20.0 -offset 4.728 \
     -extend_to_boundary
 add_pdn_stripe -grid spine -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 40.0 \
     -offset $mesh_offset -extend_to_boundary
