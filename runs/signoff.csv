@@ -8,15 +8,15 @@ hayle_tile,bench_weights_per_kcycle_k128,63015
 hayle_tile,bench_weights_per_kcycle_k4096,63015
 hayle_tile,bench_weights_per_kcycle_k4224,63010
 hayle_tile,bench_weights_per_kcycle_steady,63015
-hayle_tile,cell_area_um2,4171.5
+hayle_tile,cell_area_um2,4185.23
 hayle_tile,core_area_um2,6713.57
 hayle_tile,die_area_um2,6793.11
 hayle_tile,excepted_endpoints,0
 hayle_tile,exceptions,4
-hayle_tile,hold_slack_ns,0.003384
+hayle_tile,hold_slack_ns,0.00339
 hayle_tile,period_ns,0.9375
-hayle_tile,power_mw,8.13598
-hayle_tile,setup_slack_ns,0.002008
+hayle_tile,power_mw,8.19004
+hayle_tile,setup_slack_ns,0.020128
 hayle_tile,synth_cells,27811
 hayle_tile,timed_endpoints,17770
-hayle_tile,wire_length_um,143098
+hayle_tile,wire_length_um,144293

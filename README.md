@@ -10,17 +10,16 @@ nine SRAMs, stream ingest, sequencer, result unit, AHB-Lite registers and
 memory BIST. The block is built in ASAP7 for a core clock of 1.0667 GHz at
 SS, 0.63 V, 100 C.
 
-![Routed tile after its ECO (run tile-signoff-4), 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-signoff-4.png)
+![Routed tile with its decaps after its ECO (run tile-signoff-5), 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-signoff-5.png)
 
-The design is not signed off. The tile has been routed to GDS after its
-ECO with 0 DRC markers, and its whole sign-off run passes every check but
-IR drop (0.81% against 0.6%). The floorplan now spreads the control pins'
-buffer trees with decaps, and a trial built with it read 0.54%, but that
-tile has not been rebuilt and signed off. The top has been taken through
-its clock tree and global route on the views of the signed-off tile, but
-has no detailed route, GDS or sign-off run yet. RTL freeze has not been
-declared, because the top's routed timing calls for a retimed core reset
-in each region of the spine.
+The design is not signed off. The tile, rebuilt with decaps under its
+control pins, has been routed to GDS after its ECO, and its whole sign-off
+run ends SIGNOFF PASS, IR drop included (0.550% on VDD against 0.6%). The
+top has been placed and its clock tree built on the views of that tile,
+but its global route did not converge in the session's time, so it has no
+detailed route, GDS or sign-off run yet. The core reset now reaches each
+spine region through a local copy. RTL freeze has not been declared,
+because the top's routed timing has not been seen.
 
 ## Targets and results
 
@@ -31,29 +30,29 @@ otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-4 |
-| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-4 |
-| Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-4 |
-| Testbench on RTL | every run passes | 12 of 12 | top-bench-3 |
-| Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-4 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | top-bench-4 |
-| Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-2 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441 | tile-signoff-4 |
-| Tile cells | at most 46,000 | 27,811 after synthesis, 30,121 routed | tile-signoff-4 |
-| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 59,929 after synthesis (miss) | top-place-3 |
-| Tile setup and hold, SS and FF, routed | no violation | setup +2.0 ps at SS, hold +3.4 ps at FF | tile-signoff-4 |
-| Tile clock skew | at most 80 ps | 28.8 ps | tile-signoff-4 |
+| Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-5 |
+| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-5 |
+| Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
+| Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
+| Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | top-bench-5 |
+| Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441 | tile-signoff-5 |
+| Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 60,924 after synthesis (miss) | top-route-4 |
+| Tile setup and hold, SS and FF, routed | no violation | setup +20.1 ps at SS, hold +3.4 ps at FF | tile-signoff-5 |
+| Tile clock skew | at most 80 ps | 31.5 ps at SS, 28.2 ps at FF | tile-signoff-5 |
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
-| Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-4 |
-| Tile DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | tile-signoff-4 |
-| Tile static IR drop at virus power | at most 0.6% | VDD 0.81%, VSS 0.84% (miss) | tile-signoff-4 |
-| Tile virus power | - | 8.14 mW | tile-signoff-4 |
-| Tile outline and utilization | near square at 56% | 78.6 x 86.4 um, 56.8% placed, 62.6% routed | tile-signoff-4 |
+| Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-5 |
+| Tile DRC, LVS, routing | clean | DRC and LVS pass, routing check passes (198 router markers on double-spacing clock nets, not judged) | tile-signoff-5 |
+| Tile static IR drop at virus power | at most 0.6% | VDD 0.550%, VSS 0.525% | tile-signoff-5 |
+| Tile virus power | - | 8.19 mW | tile-signoff-5 |
+| Tile outline and utilization | near square at 56% | 78.6 x 86.4 um (1.099), 62.8% routed | tile-signoff-5 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.3% routed, top 20.0% placed | tile-signoff-4, top-route-2 |
+| SLVT share | at most 25% of cells | tile 17.2% routed, top 20.0% placed | tile-signoff-5, top-route-4 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
-| Top setup (SS) and hold (SS) at global route, before repair | no violation | setup -297.9 ps, hold -116.4 ps, 13 overflow (miss) | top-route-3 |
+| Top setup (SS) and hold (SS) after the clock tree | no violation | setup -26.8 ps, hold -0.8 ps; global route not converged (miss) | top-route-4 |
 | Top routed timing, skew across the hierarchy, IR, DRC, LVS | specification | not run | - |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
