@@ -10,12 +10,14 @@
 # added 15,687 buffers.
 #
 # Once the tree is built, every group of sinks that comes early is delayed
-# by buffers in front of its clock pin, round by round, until its mean
-# arrival is within 12 ps of the mean of its clock's free registers. A group
-# is either the registers behind one outermost clock gate (buffers in front
-# of the gate's CLK pin) or one tile, whose flip-flops come at its clock
-# pin's arrival plus the insertion delay of its timing view (buffers in
-# front of its clk pin, outside the tile's pin edge).
+# by buffers in front of its clock pin, and every group that comes late has
+# that pin moved one buffer nearer the root, round by round, until its mean
+# arrival is within 12 ps of the mean over its clock's registers, from which
+# the port budgets count. A group is the registers behind one outermost
+# clock gate (moved at the gate's CLK pin), the other registers on one leaf
+# buffer (moved at the buffer's input), or one tile, whose flip-flops come
+# at its clock pin's arrival plus the insertion delay of its timing view
+# (moved at its clk pin, with buffers just outside the tile's pin edge).
 
 # ============================================================================
 # Clock gates split by location
@@ -102,6 +104,15 @@ split_clock_gates 60.0
 # leaf clusters are held to 20 um across.
 set tree_options {-sink_clustering_max_diameter 20}
 
+# ---- buffers along long branches
+# In trials on top-route-9's placement (run top-cts-4), buffers every 40 um
+# along the tree's branches brought every register within 47 ps of the mean
+# at FF, where 45 had been outside.
+lappend tree_options -distance_between_buffers 40
+
+# ---- delay cells for the hold repair that follows the tree
+source flow/hayle_gemm/hold_cells.tcl
+
 # ============================================================================
 # Balancing after the tree
 # ============================================================================
@@ -179,11 +190,16 @@ proc tile_insertion {} {
 }
 
 # ---- groups of sinks and their mean arrivals at SS
-# Returns {clock {group {pin_iterm mean count}}}, where the group "free"
-# holds the registers behind no clock gate.
+# Returns {clock {group {pin_iterm mean count}}}. A register behind a clock
+# gate joins the group of its outermost gate; any other register joins the
+# group of its leaf buffer, whose input pin moves the group. In run
+# top-route-9 the tree builder left the free registers 75 ps apart at FF:
+# a leaf at the far end of a 91 um net that fed 14 leaf buffers clocked the
+# parameter skid buffer's capture registers at 410 ps, against a mean of
+# 335 ps, and their input paths missed hold by 64.6 ps after repair.
 proc clock_groups {insertion} {
     set block [ord::get_db_block]
-    set gates {}
+    set keys {}
     set sums {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
@@ -191,14 +207,12 @@ proc clock_groups {insertion} {
             set iterm [sta::sta_to_db_pin $pin]
             set net [$iterm getNet]
             set name [$net getName]
-            if {![dict exists $gates $name]} {
-                dict set gates $name [outer_gate $net]
+            if {![dict exists $keys $name]} {
+                dict set keys $name [register_group $net]
             }
-            set gate [dict get $gates $name]
-            set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+            lassign [dict get $keys $name] key handle
             set time [sta::time_sta_ui [dict get $corners slow]]
             if {![dict exists $sums $clock $key]} {
-                set handle [expr {$gate eq "" ? "" : [$gate findITerm CLK]}]
                 dict set sums $clock $key [list $handle 0.0 0]
             }
             lassign [dict get $sums $clock $key] handle sum count
@@ -223,6 +237,25 @@ proc clock_groups {insertion} {
         }
     }
     return $groups
+}
+
+# ---- group of the registers on one clock net
+# Returns {key handle}: the outermost clock gate and its CLK pin, else the
+# leaf buffer and its input pin. A register on a net that no buffer drives
+# joins the group "free", which has no handle and never moves.
+proc register_group {net} {
+    set gate [outer_gate $net]
+    if {$gate ne ""} {
+        return [list [$gate getName] [$gate findITerm CLK]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set leaf [$driver getInst]
+        if {[string match BUF* [[$leaf getMaster] getName]]} {
+            return [list "leaf [$leaf getName]" [$leaf findITerm A]]
+        }
+    }
+    return [list free ""]
 }
 
 # ---- a late clock pin one buffer nearer the root
@@ -255,6 +288,75 @@ proc advance_clock_pin {iterm} {
     return 1
 }
 
+# ---- a late leaf buffer moved to a nearer branch
+# The tree builder hangs up to 15 leaf buffers on each net of its last
+# branch level, and a leaf at the far end of a long one comes late. Such a
+# leaf buffer takes its clock from the branch net whose driver is nearest,
+# among those whose drivers are not later than its own.
+proc branch_drivers {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set leaves 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+                incr leaves
+            }
+        }
+        if {$leaves == 0} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {[string match *_clock_delay_* $name] || [regexp {[][/\\]} $name]} continue
+        set pin [get_pins -quiet $name/Y]
+        if {[llength $pin] != 1} continue
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict for {clock corners} $arrival {
+            lassign [$driver getAvgXY] ok x y
+            lappend found [list $net $clock [dict get $corners slow] $x $y]
+        }
+    }
+    return $found
+}
+
+proc reparent_leaf {iterm drivers} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *_clock_delay_* [[$driver getInst] getName]]} {
+        return 0
+    }
+    set own ""
+    foreach entry $drivers {
+        if {[lindex $entry 0] eq $net} {
+            set own $entry
+        }
+    }
+    if {$own eq ""} {
+        return 0
+    }
+    lassign $own own_net clock arrival own_x own_y
+    lassign [$iterm getAvgXY] ok x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set current [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    set best NULL
+    set best_distance $current
+    foreach entry $drivers {
+        lassign $entry other other_clock other_arrival other_x other_y
+        if {$other eq $net || $other_clock ne $clock || $other_arrival > $arrival + 5e-12} continue
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL" || $current - $best_distance < 10 * $dbu} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $best
+    return 1
+}
+
 # Moving a pin changes the load of the net above it, so the groups drift
 # from round to round. In run top-cts-3, on top-route-8's placement, rounds 4
 # and 5 swung 32 groups back and forth across the tolerance. From round 4
@@ -266,24 +368,48 @@ proc balance_level {} {
     set step 22.0
     set moves {}
     for {set round 0} {$round < 8} {incr round} {
-        set limit [expr {$round < 4 ? $tolerance : 2 * $tolerance}]
         set added 0
         set advanced 0
         set report {}
+        set drivers [branch_drivers]
         dict for {clock entries} [clock_groups $insertion] {
-            if {![dict exists $entries free]} continue
-            set target [lindex [dict get $entries free] 1]
+            # The target is the mean over the clock's registers, from which
+            # the port budgets count; the tiles are matched to it too.
+            set sum 0.0
+            set total 0
+            dict for {key entry} $entries {
+                lassign $entry iterm mean count
+                if {$iterm ne "" && [[[$iterm getInst] getMaster] isBlock]} continue
+                set sum [expr {$sum + $mean * $count}]
+                incr total $count
+            }
+            if {$total == 0} continue
+            set target [expr {$sum / $total}]
             set early 0
             set late 0
             set worst 0.0
             dict for {key entry} $entries {
-                if {$key eq "free"} continue
                 lassign $entry iterm mean count
                 set deficit [expr {$target - $mean}]
                 set worst [expr {max($worst, abs($deficit))}]
+                if {$iterm eq ""} continue
+                # Leaf groups move only when twice the tolerance off: moving
+                # every leaf group that was 12 ps off, 130 at once, swung
+                # the mean and left 93 groups late by up to 138 ps (top-cts-4).
+                set limit [expr {$round < 4 ? $tolerance : 2 * $tolerance}]
+                if {[string match "leaf *" $key]} {
+                    set limit [expr {2 * $tolerance}]
+                }
                 if {$deficit <= -$limit} {
                     incr late
                     if {[dict exists $moves $key] && [dict get $moves $key] >= 3} continue
+                    if {[string match "leaf *" $key]} {
+                        if {[reparent_leaf $iterm $drivers]} {
+                            dict incr moves $key
+                            incr advanced
+                        }
+                        continue
+                    }
                     if {[advance_clock_pin $iterm]} {
                         dict incr moves $key
                         incr advanced
@@ -296,8 +422,8 @@ proc balance_level {} {
                 incr added $buffers
                 incr early
             }
-            lappend report [format "%s: free registers at %.1f ps, %d of %d groups early, %d late, worst %.1f ps off" \
-                $clock $target $early [expr {[dict size $entries] - 1}] $late $worst]
+            lappend report [format "%s: registers at %.1f ps, %d of %d groups early, %d late, worst %.1f ps off" \
+                $clock $target $early [dict size $entries] $late $worst]
         }
         puts "balancing round $round: [join $report {; }]"
         if {$added == 0 && $advanced == 0} break

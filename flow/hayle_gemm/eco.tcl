@@ -3,6 +3,7 @@
 # Top ECO with a full global route and capped routing
 # ============================================================================
 source flow/hayle_gemm/route_cap.tcl
+source flow/hayle_gemm/hold_cells.tcl
 
 # ---- global route in one pass
 # On the routed top, the incremental global route that follows the repair
