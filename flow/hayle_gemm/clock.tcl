@@ -106,3 +106,46 @@ source flow/hayle_gemm/hold_cells.tcl
 
 # ---- balancing after the tree, run by the clock-tree stage
 source flow/hayle_gemm/balance.tcl
+
+# ============================================================================
+# Balancing again on global-route parasitics
+# ============================================================================
+# The balancing above works on placement parasitics, which read the long
+# clock wires short. In top-route-10 the registers of the core clock stood
+# within 47 ps of their mean at both corners after this stage, and on its
+# global route 1,554 of 14,970 were further off at SS (standard deviation
+# 28.9 ps against 10.7 ps). Balanced again on the global route in a trial
+# (top-grt-1), 26 were. Before the stage is saved, the design is therefore
+# routed globally, with the global-route stage's layers, and balanced again,
+# the changed nets being routed after each round. This follows the stage's
+# repair: a repair after such edits in one session stops on EST-0104
+# (inconsistent parasitics state), as the global-route stage did in
+# top-route-11. The global-route stage routes the design afresh.
+rename save_stage save_stage_plain
+proc save_stage {name} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.10
+    pin_access
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    global_route -start_incremental
+    balance_level g {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    check_placement -verbose
+    global_connect
+    save_stage_plain $name
+}
+
