@@ -23,8 +23,13 @@ a port register, slews, routing at two pins of each tile, one chain end
 and unlisted unused bus inputs. Flat timing read skew across the
 hierarchy at 139.1 ps against 100 ps. The top's grid, tile abstract,
 stitching, clock balancing, route margins and ECO have been changed for
-these, and a new top run is under way. RTL freeze has not been declared,
-because the top's timing after its ECO has not been seen.
+these. Its clock tree is now balanced by groups of registers on each leaf
+buffer, and balanced again on global-route parasitics before the
+clock-tree stage saves, since the tree read far less balanced there than
+on the placement estimate; hold repair at the top may use delay cells.
+The top's routing, ECO, GDS and sign-off on that flow have not run. RTL
+freeze has not been declared, because the top's timing after its ECO has
+not been seen.
 
 ![Routed top before its ECO (run top-route-8), 320 x 280 um, metals M3 to M9 from a trial GDS of the final stage](runs/top-route-8.png)
 
