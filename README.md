@@ -47,7 +47,7 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 or 26 of 30 (miss in four of the last six runs), 19 of 20 | top-bench-5, ci-6, ci-7, mutants-6, mutants-7 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 in the last two runs; 25 of 30 in ci-7 to ci-10 | ci-11, ci-12 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
 | Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-1 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
