@@ -26,7 +26,9 @@ stitching, clock balancing, route margins and ECO have been changed for
 these. Its clock tree is now balanced by groups of registers on each leaf
 buffer, and balanced again on global-route parasitics before the
 clock-tree stage saves, since the tree read far less balanced there than
-on the placement estimate; hold repair at the top may use delay cells.
+on the placement estimate (1,554 of 14,970 core-clock registers more than
+47 ps from the mean at SS, and 537 in the first run that balances again);
+hold repair at the top may use delay cells.
 The top's routing, ECO, GDS and sign-off on that flow have not run. RTL
 freeze has not been declared, because the top's timing after its ECO has
 not been seen.
@@ -47,7 +49,7 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 in the last two runs; 25 of 30 in ci-7 to ci-10 | ci-11, ci-12 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-13 and ci-7 to ci-10, 26 of 30 in ci-11 and ci-12 (miss); 19 of 20 | ci-7 to ci-13 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
 | Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-1 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
@@ -64,7 +66,7 @@ otherwise.
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
 | SLVT share | at most 25% of cells | tile 17.2% routed, top 17.8% routed before its ECO | tile-signoff-5, top-flat-1 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
-| Top setup (SS) and hold (FF) at global route, after repair | no violation | setup +5.6 ps, hold -24.4 ps, 0 overflow after 11 rounds (miss) | top-route-6 |
+| Top setup (SS) and hold (FF) at global route, after repair | no violation | setup +19.4 ps, hold -71.5 ps (hold is repaired before and after, not at global route), 0 overflow (miss) | top-route-11 |
 | Top setup at SS, routed before its ECO | no violation | -19.4 ps, TNS -99.3 ps, 39 slew misses, 37 router violations (miss) | top-route-8 |
 | Top sign-off before its ECO | every check passes | 20 pass, DRC and LVS included; structure, crossings, routing, IR, slack, clocks, electrical fail (miss) | top-signoff-1 |
 | Top static IR drop at virus power | at most 1.8% | VDD 5.68%, VSS 5.99% (miss); new grid 1.52%, 1.20% in trials | top-signoff-1, top-ir-1 |
