@@ -2,9 +2,9 @@
 # balance.tcl
 # Top clock-tree balancing
 # ============================================================================
-# Sourced by the clock-tree stage, which balances on placement parasitics,
-# and by the global-route stage, which balances again on global-route
-# parasitics before its repairs.
+# Sourced by the clock-tree stage, which balances on placement parasitics
+# and then on global-route parasitics, and by the global-route stage, which
+# balances again after its repairs.
 #
 # Once the tree is built, every group of sinks that comes early is delayed
 # by buffers in front of its clock pin, and every group that comes late has
@@ -45,7 +45,10 @@ proc outer_gate {net} {
 
 # ---- buffers in front of a clock pin
 # The chain stands next to the pin's cell, or for a tile in the spine just
-# outside its pin edge, and is legalized with the repair buffers.
+# outside its pin edge, and is legalized with the repair buffers. Each
+# buffer's output net takes a _net suffix: a net named like an instance
+# makes the SPEF reader take its internal nodes for pins (STA-1652), and
+# such nets then lose their parasitics.
 proc delay_clock_pin {iterm count tag} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -64,7 +67,7 @@ proc delay_clock_pin {iterm count tag} {
         set input  [$iterm getNet]
         set name   "[$inst getName]_clock_delay_${tag}_$index"
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         $iterm disconnect

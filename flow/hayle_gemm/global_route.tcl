@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route.tcl
-# Top global route: the shared stage without hold repair
+# Top global route without hold repair, balanced again
 # ============================================================================
 # ---- no hold repair at global route
 # On global-route parasitics the hold repair routes each new buffer's nets
@@ -17,6 +17,33 @@ proc repair_timing {args} {
         return
     }
     repair_timing_stage {*}$args
+}
+
+# ---- balancing again after the repairs
+# The stage routes every net afresh, and the clock nets then take other
+# paths than those on which the clock-tree stage balanced them. In run
+# top-route-11 the registers of the core clock more than 47 ps from their
+# mean at SS went from 285 to 537 in this stage. Balanced once more after
+# the repairs in a trial on its database (top-grt-2), 84 were, and hold at
+# FF went from -71.5 ps (TNS -12,098 ps) to -56.9 ps (TNS -1,853 ps), with
+# setup at +0.7 ps. The balancing runs just before the antenna repair, as
+# no repair follows it. Its buffers take the tag "e", since the clock-tree
+# stage's names stand.
+source flow/hayle_gemm/balance.tcl
+
+rename repair_antennas repair_antennas_stage
+proc repair_antennas {args} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    balance_level e {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas_stage {*}$args
 }
 
 source flow/scripts/global_route.tcl

@@ -28,7 +28,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # points against 1.45% with points on both straps (run top-ir-1).
 #
 # M7 pairs repeat every 5 um over the whole die and land on the M6 power
-# pins of the tiles below. The top adds no strap below M7 over a tile. A VDD strap on M7 stands over the tile's densest current, under its
+# pins of the tiles below. The top adds no strap below M7 over a tile. A
+# VDD strap on M7 stands over the tile's densest current, under its
 # control pins: 10 um from it, the tile's drop rose from 0.54% to 0.606%
 # (run tile-signoff-5).
 #
@@ -50,7 +51,11 @@ define_pdn_grid -name spine -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4  -offset 0.3
+# The first M5 pair stands 2.7 um inside the core. At 0.3 um its via
+# stacks to the M2 rails came within 0.05 um of the ends of the west
+# edge's M4 pins, and 518 of the 525 violations left by the detailed
+# router in run top-route-12 stood there.
+add_pdn_stripe -grid spine -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 1.2   -pitch 5.0  -offset 4.728 \
     -extend_to_boundary
