@@ -14,26 +14,26 @@ SS, 0.63 V, 100 C.
 
 The design is not signed off. The tile, rebuilt with decaps under its
 control pins, has been routed to GDS after its ECO, and its whole sign-off
-run ends SIGNOFF PASS, IR drop included (0.406% on VDD against 0.6% under the top's new straps). The
-top has been routed on the views of that tile, and its ECO stopped in
-global routing. Signed off as it stood before its ECO, the top passed 20
-checks, DRC and LVS among them, and failed on IR drop (5.68% on VDD against
-1.8%), setup (-19.4 ps at SS), hold (-16.1 ps at FF), clock slew, skew at
-a port register, slews, routing at two pins of each tile, one chain end
-and unlisted unused bus inputs. Flat timing read skew across the
-hierarchy at 139.1 ps against 100 ps. The top's grid, tile abstract,
-stitching, clock balancing, route margins and ECO have been changed for
-these. Its clock tree is now balanced by groups of registers on each leaf
-buffer, and balanced again on global-route parasitics before the
-clock-tree stage saves, since the tree read far less balanced there than
-on the placement estimate (1,554 of 14,970 core-clock registers more than
-47 ps from the mean at SS, and 537 in the first run that balances again);
-hold repair at the top may use delay cells.
-The top's routing, ECO, GDS and sign-off on that flow have not run. RTL
-freeze has not been declared, because the top's timing after its ECO has
-not been seen.
+run ends SIGNOFF PASS, IR drop included (0.420% against 0.6% under the
+top's straps, run tile-signoff-8). The top has been routed on the views
+of that tile with its current clock tree and grid (run top-route-12), and
+its ECO stopped in detailed routing, so the top has no ECO database and no
+GDS through `make`. Signed off on the same commit as the tile, on its
+final stage's database and a GDS streamed from it (run top-signoff-2),
+the top passed 18 checks, IR drop among them (1.50% on VDD against 1.8%),
+and failed on DRC and LVS (the tile's cell in the GDS differs from its
+library), routing (518 violations where the first M5 power strap meets the
+west-edge pins), setup (-10.2 ps at SS), hold (-73.3 ps at FF), clock
+slew, slews and size. Flat timing read skew across the hierarchy at 139.3
+ps against 100 ps (run top-flat-2). The M5 strap now stands clear of the
+pins, the global-route stage balances the tree again after its repairs,
+and the balancing's delay nets are named apart from their buffers, none
+of which has run in the flow yet.
 
-![Routed top before its ECO (run top-route-8), 320 x 280 um, metals M3 to M9 from a trial GDS of the final stage](runs/top-route-8.png)
+RTL freeze is declared at commit 5704bdf, the last change to `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+![Routed top before its ECO (run top-route-12), 320 x 280 um, metals M3 to M9 from a GDS of the final stage](runs/top-route-12.png)
 
 ## Targets and results
 
@@ -51,28 +51,29 @@ otherwise.
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-13 and ci-7 to ci-10, 26 of 30 in ci-11 and ci-12 (miss); 19 of 20 | ci-7 to ci-13 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-1 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-2 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
-| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 60,924 after synthesis (miss) | top-route-4 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 60,924 after synthesis, 54,839 routed, buffers and ties aside (miss) | top-route-4, top-signoff-2 |
 | Tile setup and hold, SS and FF, routed | no violation | setup +20.1 ps at SS, hold +3.4 ps at FF | tile-signoff-5 |
 | Tile clock skew | at most 80 ps | 31.5 ps at SS, 28.2 ps at FF | tile-signoff-5 |
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
 | Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-5 |
 | Tile DRC, LVS, routing | clean | DRC and LVS pass, routing check passes (198 router markers on double-spacing clock nets, not judged) | tile-signoff-5 |
-| Tile static IR drop at virus power | at most 0.6% | VDD 0.406%, VSS 0.420% | tile-signoff-7 |
+| Tile static IR drop at virus power | at most 0.6% | VDD 0.406%, VSS 0.420% | tile-signoff-7, tile-signoff-8 |
 | Tile virus power | - | 8.19 mW | tile-signoff-5 |
 | Tile outline and utilization | near square at 56% | 78.6 x 86.4 um (1.099), 62.8% routed | tile-signoff-5 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.2% routed, top 17.8% routed before its ECO | tile-signoff-5, top-flat-1 |
+| SLVT share | at most 25% of cells | tile 17.2% routed, top 16.0% routed before its ECO | tile-signoff-5, top-flat-2 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
 | Top setup (SS) and hold (FF) at global route, after repair | no violation | setup +19.4 ps, hold -71.5 ps (hold is repaired before and after, not at global route), 0 overflow (miss) | top-route-11 |
-| Top setup at SS, routed before its ECO | no violation | -19.4 ps, TNS -99.3 ps, 39 slew misses, 37 router violations (miss) | top-route-8 |
-| Top sign-off before its ECO | every check passes | 20 pass, DRC and LVS included; structure, crossings, routing, IR, slack, clocks, electrical fail (miss) | top-signoff-1 |
-| Top static IR drop at virus power | at most 1.8% | VDD 5.68%, VSS 5.99% (miss); new grid 1.52%, 1.20% in trials | top-signoff-1, top-ir-1 |
-| Top virus power | - | 164.2 mW | top-signoff-1 |
-| Skew across the hierarchy | at most 100 ps | 139.1 ps at SS, 103.2 ps at FF, before the ECO (miss) | top-flat-1 |
-| Top timing after its ECO | specification | not run | - |
+| Top setup at SS, routed before its ECO | no violation | -9.9 ps, TNS -17.2 ps, 525 router violations (miss) | top-route-12 |
+| Top sign-off before its ECO | every check passes | 18 pass, IR included; DRC, LVS, routing, slack, clocks, electrical, size fail (miss) | top-signoff-2 |
+| Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS, top SIGNOFF FAIL, at commit e17305d (miss) | tile-signoff-8, top-signoff-2 |
+| Top static IR drop at virus power | at most 1.8% | VDD 1.50%, VSS 1.32% | top-signoff-2 |
+| Top virus power | - | 99.6 mW | top-signoff-2 |
+| Skew across the hierarchy | at most 100 ps | 139.3 ps at SS, 107.7 ps at FF, before the ECO (miss) | top-flat-2 |
+| Top timing after its ECO | specification | not run (ECO stopped) | top-eco-3 |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in the last section of `runs/README.rst`.
