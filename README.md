@@ -49,7 +49,7 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-13 and ci-7 to ci-10, 26 of 30 in ci-11 and ci-12 (miss); 19 of 20 | ci-7 to ci-13 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-14, ci-13 and ci-7 to ci-10, 26 of 30 in ci-11 and ci-12 (miss); 19 of 20 | ci-7 to ci-14 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
 | Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-2 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
