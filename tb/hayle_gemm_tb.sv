@@ -90,6 +90,8 @@ module hayle_gemm_tb;
     int           ready_low_max;
     int           ready_boundary_percent;
     int           ready_boundary_max;
+    int           idle_group;
+    int           idle_cycles;
   } flow_policy;
 
   // ==========================================================================
@@ -211,6 +213,7 @@ module hayle_gemm_tb;
 
   // ---- result sink
   int          result_mode      = RESULT_NONE;
+  longint      result_accept_cycle [$];
   int          result_next      = 0;
   int          result_accepted  = 0;
   int          ready_hold       = 0;
@@ -324,6 +327,13 @@ module hayle_gemm_tb;
       if (code_index != code_gap_index) begin
         code_gap_index = code_index;
         code_gap = choose_gap(active_layer.code_mark[code_index], flow.code_gap_percent, flow.code_gap_max);
+        // The first two blocks fill empty banks, so only the blocks that
+        // wait for a bank read are given idle cycles.
+        if (flow.idle_cycles > 0 && code_index % active_layer.words_per_group() == 0 &&
+            code_index / active_layer.words_per_group() >= 8 &&
+            (code_index / active_layer.words_per_group()) % 4 == flow.idle_group) begin
+          code_gap = flow.idle_cycles;
+        end
       end
       if (code_gap > 0 || code_hold) begin
         if (code_gap > 0) code_gap--;
@@ -423,6 +433,7 @@ module hayle_gemm_tb;
 
   always @(posedge core_clk) begin : result_sink
     if (m_res_tvalid && m_res_tready && core_rst_n) begin
+      result_accept_cycle.push_back(core_cycle);
       check_result({m_res_tlast, m_res_tdata});
       if (result_accepted % 16 == 0 && flow.ready_boundary_percent > 0 &&
           random_range(99, 0) < flow.ready_boundary_percent) begin
@@ -756,6 +767,8 @@ module hayle_gemm_tb;
     policy.ready_low_max          = 1;
     policy.ready_boundary_percent = 0;
     policy.ready_boundary_max     = 1;
+    policy.idle_group             = -1;
+    policy.idle_cycles            = 0;
     return policy;
   endfunction
 
@@ -789,6 +802,7 @@ module hayle_gemm_tb;
     param_ended     = 1'b0;
     result_next     = 0;
     result_zero_end = 1'b0;
+    result_accept_cycle.delete();
     result_mode     = RESULT_NORMAL;
     code_active     = 1'b1;
     param_active    = 1'b1;
@@ -896,6 +910,24 @@ module hayle_gemm_tb;
       show_code_stalls(layer);
     end
   endtask
+
+  // With every input ahead of binning and the sink always ready, no group
+  // waits, so in a short layer each strip's results follow those of the
+  // strip before by exactly its groups of 65 cycles.
+  function automatic void check_strip_pacing(hayle_layer layer);
+    int strip_beats;
+    strip_beats = STRIP_ROWS / 2;
+    if (layer.long_layer || result_accept_cycle.size() < layer.result_beats()) return;
+    for (int strip = 1; strip < layer.strips; strip++) begin
+      longint spacing;
+      spacing = result_accept_cycle[strip * strip_beats] - result_accept_cycle[(strip - 1) * strip_beats];
+      if (spacing != 65 * layer.groups) begin
+        fail($sformatf("results of strip %0d of %s came %0d cycles after those of strip %0d, expected %0d: binning waited",
+                       strip, layer.describe(), spacing, strip - 1, 65 * layer.groups));
+        break;
+      end
+    end
+  endfunction
 
   // Code beats that waited longer than the bank read of one block allows.
   task automatic show_code_stalls(hayle_layer layer);
@@ -1187,14 +1219,27 @@ module hayle_gemm_tb;
     layer = new_layer(1, 64, 4, 8);
     run_layer(layer);
     throughput_figure(layer, "weights_per_kcycle_k128");
+    check_strip_pacing(layer);
 
     layer = new_layer(8, 8, 4, 8);
     run_layer(layer);
     throughput_figure(layer, "weights_per_kcycle_k1024");
+    check_strip_pacing(layer);
 
     layer = new_layer(32, 4, 4, 8);
     run_layer(layer);
     throughput_figure(layer, "weights_per_kcycle_k4096");
+    check_strip_pacing(layer);
+
+    // A block's 256 words have the 260 cycles of the other bank's read to
+    // arrive, so a code source that idles four cycles in each block must
+    // still keep each group starting on the swap of the one before.
+    layer = new_layer(1, 12, 4, 8);
+    flow.idle_group  = 2;
+    flow.idle_cycles = 4;
+    run_layer(layer);
+    check_strip_pacing(layer);
+    flow = full_rate();
   endtask
 
   // ==========================================================================
