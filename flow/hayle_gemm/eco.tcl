@@ -177,7 +177,7 @@ proc detailed_route {args} {
         foreach pin [lsort -unique $pins] {
             free_pin_access $pin
         }
-        global_route -end_incremental
+        global_route -end_incremental -congestion_report_file $build/reports/11_eco_congestion_$attempt.rpt
     }
     puts "DRT-1231 still stands after four attempts"
     exit 1
