@@ -15,24 +15,21 @@ SS, 0.63 V, 100 C.
 The design is not signed off. The tile, rebuilt with decaps under its
 control pins, has been routed to GDS after its ECO, and its whole sign-off
 run ends SIGNOFF PASS, IR drop included (0.420% against 0.6% under the
-top's straps, run tile-signoff-8). The top's last sign-off run judged the
-final stage of top-route-12 (run top-signoff-2): 18 checks passed, IR drop
-among them (1.50% on VDD against 1.8%), and DRC, LVS, routing, setup
-(-10.2 ps at SS), hold (-73.3 ps at FF), clock slew, slews and size
-failed. The top has since been routed again with the first M5 strap clear
-of the west-edge pins and its leaf clock nets split at global route (run
-top-route-13): the router left 34 violations against 525, none at the west
-edge, and the final stage read setup -11.2 ps and hold -35.0 ps. Its ECO
-has not run to its end, so the top still has no ECO database, no GDS
-through `make` and no sign-off run on this route. The tile's cell in the
-top's GDS now matches the tile's own GDS, through a stream script of the
-top's own; LVS on such a GDS of top-route-12 traced the connections and
-found two shorts (run top-gds-1). Flat timing read skew across the
-hierarchy at 139.3 ps against 100 ps on top-route-12 (run top-flat-2). A
-balancing change that takes out late clock gates' own delay buffers is
-committed and has run only as a trial (run top-grt-4, register spread at
-SS 16.5 to 9.4 ps); with it, `make top` builds the top again from its
-clock-tree stage.
+top's straps, run tile-signoff-9). The top's last sign-off run, on the
+same commit, judged the final stage of top-route-13 and a GDS streamed by
+the top's own script (run top-signoff-3). It ended SIGNOFF OPEN with 21
+checks passed, among them IR drop (1.49% on VDD against 1.8%), clock slew
+and the level check. DRC read 2 markers and LVS 2 shorts, both where the
+router left M3 shorts to VDD and VSS, and setup (-11.2 ps at SS), hold
+(-82.6 ps at FF), port skew, slews, routing, size and mutants stay open.
+The top's ECO, which would repair that timing and route those nets again,
+did not end, since its detailed route takes about as long as a full route
+(run top-eco-5), so the top still has no ECO database and no GDS through
+`make`. Flat timing read skew across the hierarchy at 118.9 ps against
+100 ps (run top-flat-3). A balancing change that takes out late clock
+gates' own delay buffers is committed and has run only as a trial (run
+top-grt-4, register spread at SS 16.5 to 9.4 ps); with it, `make top`
+builds the top again from its clock-tree stage.
 
 RTL freeze is declared at commit 5704bdf, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -53,31 +50,31 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-14, ci-13 and ci-7 to ci-10, 26 of 30 in ci-11 and ci-12 (miss); 19 of 20 | ci-7 to ci-14 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-7 to ci-10, ci-13 to ci-16 and top-signoff-3, 26 of 30 in ci-11 and ci-12 (miss); 20 of 20 | ci-16, top-signoff-3 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-2 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-3 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
-| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 60,924 after synthesis, 54,839 routed, buffers and ties aside (miss) | top-route-4, top-signoff-2 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 60,924 after synthesis, 54,839 routed, buffers and ties aside (miss) | top-route-4, top-signoff-3 |
 | Tile setup and hold, SS and FF, routed | no violation | setup +20.1 ps at SS, hold +3.4 ps at FF | tile-signoff-5 |
 | Tile clock skew | at most 80 ps | 31.5 ps at SS, 28.2 ps at FF | tile-signoff-5 |
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
 | Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-5 |
 | Tile DRC, LVS, routing | clean | DRC and LVS pass, routing check passes (198 router markers on double-spacing clock nets, not judged) | tile-signoff-5 |
-| Tile static IR drop at virus power | at most 0.6% | VDD 0.406%, VSS 0.420% | tile-signoff-7, tile-signoff-8 |
+| Tile static IR drop at virus power | at most 0.6% | VDD 0.406%, VSS 0.420% | tile-signoff-7 to tile-signoff-9 |
 | Tile virus power | - | 8.19 mW | tile-signoff-5 |
 | Tile outline and utilization | near square at 56% | 78.6 x 86.4 um (1.099), 62.8% routed | tile-signoff-5 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.2% routed, top 16.0% routed before its ECO | tile-signoff-5, top-flat-2 |
+| SLVT share | at most 25% of cells | tile 17.2% routed, top 15.8% routed before its ECO | tile-signoff-5, top-flat-3 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
 | Top setup (SS) and hold (FF) at global route, after repair | no violation | setup -7.9 ps, hold -59.6 ps (hold is repaired before and after, not at global route), 0 overflow (miss) | top-route-13 |
 | Top setup at SS, routed before its ECO | no violation | -11.2 ps, TNS -62.3 ps, hold -35.0 ps, 34 router violations (miss) | top-route-13 |
-| Top sign-off before its ECO | every check passes | 18 pass, IR included; DRC, LVS, routing, slack, clocks, electrical, size fail (miss) | top-signoff-2 |
-| Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS, top SIGNOFF FAIL, at commit e17305d (miss) | tile-signoff-8, top-signoff-2 |
-| Top static IR drop at virus power | at most 1.8% | VDD 1.50%, VSS 1.32% | top-signoff-2 |
-| Top virus power | - | 99.6 mW | top-signoff-2 |
-| Skew across the hierarchy | at most 100 ps | 139.3 ps at SS, 107.7 ps at FF, before the ECO (miss) | top-flat-2 |
-| Top timing after its ECO | specification | not run (ECO stopped) | top-eco-3, top-route-13 |
+| Top sign-off before its ECO | every check passes | 21 pass, IR and clock slew included; DRC (2 markers), LVS (2 shorts), routing, slack, port skew, slews, size and mutants open (miss) | top-signoff-3 |
+| Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS, top SIGNOFF OPEN, at commit f36ce5e (miss) | tile-signoff-9, top-signoff-3 |
+| Top static IR drop at virus power | at most 1.8% | VDD 1.49%, VSS 1.30% | top-signoff-3 |
+| Top virus power | - | 165.5 mW (99.6 mW in top-signoff-2, not traced) | top-signoff-3 |
+| Skew across the hierarchy | at most 100 ps | 118.9 ps at SS, 109.8 ps at FF, before the ECO (miss) | top-flat-3 |
+| Top timing after its ECO | specification | not run (ECO stopped in its detailed route) | top-eco-5 |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in the last section of `runs/README.rst`.
