@@ -111,6 +111,9 @@ proc split_clock_leaves {slew_limit span_limit} {
                 set target $buffer
             } else {
                 set copy_name "[$buffer getName]_split_$slice"
+                while {[$block findInst $copy_name] ne "NULL"} {
+                    append copy_name _b
+                }
                 set target [odb::dbInst_create $block [$buffer getMaster] $copy_name]
                 set output [odb::dbNet_create $block "${copy_name}_net"]
                 $output setSigType CLOCK
@@ -146,6 +149,16 @@ proc repair_antennas {args} {
         estimate_parasitics -global_routing
         global_route -start_incremental
     }
+    detailed_placement
+    global_route -end_incremental
+
+    # ---- leaves split again after the balancing
+    # The balancing changes leaf nets after their split. In run top-grt-5,
+    # 7 clock pins stood over 60 ps at SS on such nets, up to 139.4 ps on
+    # a leaf of six sinks.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    split_clock_leaves 50 20
     detailed_placement
     global_route -end_incremental
     rename_nets_clear
