@@ -28,11 +28,11 @@ did not end, since its detailed route takes about as long as a full route
 `make`. Flat timing read skew across the hierarchy at 118.9 ps against
 100 ps (run top-flat-3). A balancing change that takes out late clock
 gates' own delay buffers has run in the flow to global route (run
-top-grt-5), after a trial (run top-grt-4). The spread of register clock
-arrivals at SS fell from 16.5 to 11.0 ps and hold at FF read -54.6 ps
-(TNS -1,248 ps against -4,802 ps), with 7 clock pins over 60 ps at SS on
-leaf nets that the balancing changed after the split. That database has
-not been routed.
+top-grt-5), after a trial (run top-grt-4), and leaf clock nets are now
+split again after it (run top-grt-6). On global-route parasitics the
+spread of register clock arrivals at SS fell from 16.5 to 10.3 ps, hold at
+FF read -43.5 ps (TNS -591 ps against -4,802 ps), and no register clock
+pin stands over 60 ps at SS. That database has not been routed.
 
 RTL freeze is declared at commit 5704bdf, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
