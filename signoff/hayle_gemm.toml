@@ -5,8 +5,10 @@
 include = ["signoff/hayle_gemm.limits.toml", "signoff/hayle_gemm.feeds.toml"]
 design  = "design.json"
 
-# The top is eight times the tile, so every tool's time-out is tripled.
-patience = 3
+# Every tool's time-out is multiplied by eight at the top. With a factor of
+# three, the proof that one mutant changes no output ended within its time
+# in some CI runs only (ci-11, ci-12 and ci-18, not ci-13 to ci-17).
+patience = 8
 
 # ---- tile views
 # The early check of the top reads the tile's early views instead.
