@@ -22,6 +22,7 @@ checks passed, among them IR drop (1.49% on VDD against 1.8%), clock slew
 and the level check. DRC read 2 markers and LVS 2 shorts, both where the
 router left M3 shorts to VDD and VSS, and setup (-11.2 ps at SS), hold
 (-82.6 ps at FF), port skew, slews, routing, size and mutants stay open.
+The mutants bar has since been met with longer time-outs (run mutants-10).
 The top's ECO, which would repair that timing and route those nets again,
 did not end, since its detailed route takes about as long as a full route
 (run top-eco-5), so the top still has no ECO database and no GDS through
@@ -53,7 +54,7 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 in ci-7 to ci-10, ci-13 to ci-16 and top-signoff-3, 26 of 30 in ci-11 and ci-12 (miss); 20 of 20 | ci-16, top-signoff-3 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, one more proved equivalent with time-outs multiplied by eight; 20 of 20 | mutants-10 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
 | Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, before its ECO | tile-signoff-5, top-flat-3 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
