@@ -104,10 +104,10 @@ following obligations.
 * The result sink accepts one packet per layer. After an abort a waiting
   result beat stays valid until it is accepted, and a cut packet is closed
   by one beat of zeros with ``tlast``.
-* The partners are reset with ``core_rst_n``. A START that is accepted just
-  before a fabric reset can be lost without draining its packets
-  (Hayle-GEMM design review, row D2, open). Until that is fixed the
-  partners must be reset with ``fabric_rst_n`` as well.
+* The partners are reset with ``core_rst_n``. A fabric reset alone needs
+  no reset of the partners: a layer that it aborts, including one whose
+  START was accepted just before it, drains both input packets through
+  ``tlast`` (Hayle-GEMM interface, sections 6.2 and 6.3).
 
 For full throughput the code source keeps ``tvalid`` high (64 beats per
 65 cycles), the parameter source keeps up to 57 beats per 65 cycles, and

@@ -308,7 +308,11 @@ An address phase to this block that completes (``hsel``, ``hready`` and
 ``htrans[1]`` high) while the fabric logic is in reset is captured, and its
 data phase is held with ``hreadyout`` low until the fabric logic has left
 reset. The transfer is then served as usual. ``hreadyout`` is high at every
-other time during a reset.
+other time during a reset, except in a response that has begun: an ERROR
+response whose first cycle has been driven ends with its second cycle,
+and a CTRL write whose wait state ends while the fabric logic is in reset
+gets the ERROR response and has no effect. A START or BIST_START that
+gets OKAY has therefore been accepted.
 
 6 Resets
 ========
@@ -350,13 +354,22 @@ alone                pointer is cleared. ``s_code_tready``,       is in reset. A
                      with the core. After the reset the core is   ERROR response. Registers keep their
                      idle.                                        values.
 ``fabric_rst_n``     a running layer is aborted as in section     every fabric register takes its reset
-alone                6.3, and a running BIST is stopped. No       value. BUSY reads 1 until the core has
-                     other core state changes.                    finished the abort. ``irq`` is low.
+alone                6.3, and a running BIST is stopped. A        value; the layer configuration takes it
+                     START accepted before the fabric logic       once a START in flight has been
+                     entered reset still reaches the core, and    captured. BUSY reads 1 until the core
+                     its layer is aborted as in section 6.3. A    has finished the abort. ``irq`` is low.
+                     BIST_START accepted so starts no BIST.
+                     No other core state changes.
 both                 as for ``core_rst_n``                        as for ``fabric_rst_n``
 ===================  ===========================================  ===========================================
 
-While either reset is asserted, both halves of every handshake between the
-domains are cleared, so no start or end event crosses after a reset. The
+A core reset clears both halves of every handshake between the domains. A
+fabric reset clears both halves of the end handshakes, so no end event
+crosses after it, and lets a start exchange that has begun run to its end.
+A layer whose end event is crossing when the core reset asserts is
+reported with the outcome that it ended with, or as aborted if the fabric
+logic sees the core reset first; the status bits are never taken while
+they change. The
 first AHB-Lite transfer after a fabric reset is served as in section 5.2.
 A START written in the first cycle in which the fabric logic is out of
 reset is accepted if the core is out of reset and idle.

@@ -267,8 +267,13 @@ change on a clock edge. The core reset's second retiming flip-flop has a
 copy in each spine region other than the control unit and in each
 distribution tap (``hayle_reset_copy``). Each copy is fed by the first
 retiming flip-flop and placed among its own loads, so no reset tree crosses
-the spine, and it changes on the same edge as the synchronizer's output. Every flip-flop outside the synchronizers has a
-synchronous reset. Each tile registers its reset port once more, because
+the spine, and it changes on the same edge as the synchronizer's output. Control
+flip-flops outside the synchronizers have a synchronous reset, with two
+exceptions. The AHB-Lite address-phase and response registers run through
+a fabric reset, so that a held address phase and a begun ERROR response
+finish (interface, section 5.2). The layer and BIST outcomes that cross to
+the fabric have no reset, because every end event loads them first and a
+core reset must not change them while the fabric takes them. Each tile registers its reset port once more, because
 the port keeps only the spine-port budget of half a period, so a tile
 enters and leaves reset one cycle after its spine tap. In test mode the pins act directly. A reset must be held
 low for at least 20 ns with both clocks running. The entry and release

@@ -51,6 +51,7 @@ module hayle_control (
   logic         layer_request;
   logic         bist_request;
   logic         capture_busy;
+  logic         bist_start_busy;
   logic [9:0]   config_groups;
   logic [15:0]  config_strips;
   logic [2:0]   config_code_bits;
@@ -88,6 +89,7 @@ module hayle_control (
     .layer_request         (layer_request),
     .bist_request          (bist_request),
     .capture_busy          (capture_busy),
+    .bist_start_busy       (bist_start_busy),
     .layer_end             (fabric_layer_end),
     .layer_end_aborted     (fabric_layer_aborted),
     .layer_end_order_error (fabric_order_error),
@@ -111,6 +113,7 @@ module hayle_control (
     .layer_request         (layer_request),
     .bist_request          (bist_request),
     .capture_busy          (capture_busy),
+    .bist_start_busy       (bist_start_busy),
     .config_groups         (config_groups),
     .config_strips         (config_strips),
     .config_code_bits      (config_code_bits),

@@ -11,6 +11,7 @@ module hayle_crossing (
   input  logic         layer_request,
   input  logic         bist_request,
   output logic         capture_busy,
+  output logic         bist_start_busy,
 
   input  logic [9:0]   config_groups,
   input  logic [15:0]  config_strips,
@@ -54,8 +55,12 @@ module hayle_crossing (
   // Handshake resets
   // ==========================================================================
 
-  // Both halves of every handshake are held clear while either domain's
-  // reset is asserted, so no start or end event crosses after a reset.
+  // Both halves of every end handshake are held clear while either
+  // domain's reset is asserted, so no end event crosses after a reset. The
+  // start handshakes are cleared by the core reset alone: a start that the
+  // fabric has accepted reaches the core through a fabric reset, and the
+  // core then aborts the layer it starts or stops the BIST, so no accepted
+  // start is lost.
   logic fabric_handshake_reset_n;
   logic core_handshake_reset_n;
 
@@ -74,7 +79,7 @@ module hayle_crossing (
 
   // ---- fabric request
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_handshake_reset_n) begin
+    if (!core_reset_fabric_n) begin
       start_request <= 1'b0;
     end else if (layer_request) begin
       start_request <= 1'b1;
@@ -85,7 +90,7 @@ module hayle_crossing (
 
   hayle_sync u_start_ack_sync (
     .clk      (fabric_clk),
-    .rst_n    (fabric_handshake_reset_n),
+    .rst_n    (core_reset_fabric_n),
     .async_in (start_ack),
     .sync_out (start_ack_sync)
   );
@@ -97,13 +102,13 @@ module hayle_crossing (
   // ---- core acknowledge
   hayle_sync u_start_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_handshake_reset_n),
+    .rst_n    (core_reset_n),
     .async_in (start_request),
     .sync_out (start_request_sync)
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_handshake_reset_n) begin
+    if (!core_reset_n) begin
       start_ack   <= 1'b0;
       layer_start <= 1'b0;
     end else begin
@@ -145,7 +150,7 @@ module hayle_crossing (
 
   // ---- fabric request
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_handshake_reset_n) begin
+    if (!core_reset_fabric_n) begin
       bist_start_request <= 1'b0;
     end else if (bist_request) begin
       bist_start_request <= 1'b1;
@@ -156,21 +161,25 @@ module hayle_crossing (
 
   hayle_sync u_bist_start_ack_sync (
     .clk      (fabric_clk),
-    .rst_n    (fabric_handshake_reset_n),
+    .rst_n    (core_reset_fabric_n),
     .async_in (bist_start_ack),
     .sync_out (bist_start_ack_sync)
   );
 
+  // A fabric reset keeps BIST_BUSY set until this exchange has returned
+  // to zero.
+  assign bist_start_busy = bist_start_request | bist_start_ack_sync;
+
   // ---- core acknowledge
   hayle_sync u_bist_start_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_handshake_reset_n),
+    .rst_n    (core_reset_n),
     .async_in (bist_start_request),
     .sync_out (bist_start_request_sync)
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_handshake_reset_n) begin
+    if (!core_reset_n) begin
       bist_start_ack <= 1'b0;
       bist_start     <= 1'b0;
     end else begin
@@ -265,14 +274,14 @@ module hayle_crossing (
     end
   end
 
-  // The outcome resets to aborted, because a core reset that cuts an event
-  // in flight ends the layer as aborted.
+  // The outcome is the data of the end handshake and has no reset: a core
+  // reset clears the request at once, while the fabric may still take the
+  // request through its synchronizer, so the outcome stays as launched. A
+  // run that a core reset cuts is reported by the fabric's own view of that
+  // reset. The fabric reads the outcome only with an end event, which
+  // follows a launch.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      end_aborted     <= 1'b1;
-      end_order_error <= 1'b0;
-      end_frame_error <= 1'b0;
-    end else if (end_launch) begin
+    if (end_launch) begin
       end_aborted     <= pending_aborted;
       end_order_error <= pending_order_error;
       end_frame_error <= pending_frame_error;
@@ -346,11 +355,9 @@ module hayle_crossing (
     end
   end
 
-  // Reset to all failing for the same reason as the layer outcome.
+  // No reset, for the same reason as the layer outcome.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      end_failed <= '1;
-    end else if (bist_launch) begin
+    if (bist_launch) begin
       end_failed <= pending_failed;
     end
   end

@@ -24,6 +24,7 @@ module hayle_registers (
   output logic         layer_request,
   output logic         bist_request,
   input  logic         capture_busy,
+  input  logic         bist_start_busy,
   input  logic         layer_end,
   input  logic         layer_end_aborted,
   input  logic         layer_end_order_error,
@@ -171,6 +172,13 @@ module hayle_registers (
 
   // A CTRL write takes one wait state, because its response depends on
   // hwdata, which arrives only in the data phase.
+  //
+  // A response that has begun finishes through the entry into a fabric
+  // reset: the second cycle of an ERROR comes before the reset branch, and
+  // a CTRL write whose wait state ends in reset is refused with an ERROR,
+  // so a START or BIST_START that gets OKAY has been accepted. The response
+  // flops therefore take their reset values from the reset branch below,
+  // not from a reset of their own.
   logic        error_first;
   logic        ctrl_wait;
   logic        write_active;
@@ -193,10 +201,16 @@ module hayle_registers (
     write_active_next = 1'b0;
     read_load         = 1'b0;
 
-    if (!rst_n) begin
-      hreadyout_next    = ~pending_next;
-    end else if (error_first) begin
+    if (error_first) begin
       hresp_next        = 1'b1;
+    end else if (!rst_n) begin
+      if (ctrl_wait) begin
+        hreadyout_next   = 1'b0;
+        hresp_next       = 1'b1;
+        error_first_next = 1'b1;
+      end else begin
+        hreadyout_next   = ~pending_next;
+      end
     end else if (ctrl_wait) begin
       if (ctrl_error) begin
         hreadyout_next   = 1'b0;
@@ -224,17 +238,10 @@ module hayle_registers (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hresp        <= 1'b0;
-      error_first  <= 1'b0;
-      ctrl_wait    <= 1'b0;
-      write_active <= 1'b0;
-    end else begin
-      hresp        <= hresp_next;
-      error_first  <= error_first_next;
-      ctrl_wait    <= ctrl_wait_next;
-      write_active <= write_active_next;
-    end
+    hresp        <= hresp_next;
+    error_first  <= error_first_next;
+    ctrl_wait    <= ctrl_wait_next;
+    write_active <= write_active_next;
   end
 
   always_ff @(posedge clk) begin
@@ -297,13 +304,19 @@ module hayle_registers (
     end
   end
 
+  // The configuration stays still while a start exchange is in flight,
+  // because the core captures it as qualified data, also when the start
+  // crosses through a fabric reset. It takes its reset values once the
+  // exchange has returned to zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_groups        <= 10'd1;
-      config_strips        <= 16'd1;
-      config_code_bits     <= 3'd4;
-      config_outlier_count <= 4'd0;
-      config_outlier_index <= '0;
+      if (!capture_busy) begin
+        config_groups        <= 10'd1;
+        config_strips        <= 16'd1;
+        config_code_bits     <= 3'd4;
+        config_outlier_count <= 4'd0;
+        config_outlier_index <= '0;
+      end
     end else begin
       config_groups        <= groups_next;
       config_strips        <= strips_next;
@@ -329,11 +342,18 @@ module hayle_registers (
   logic request_bist;
 
   // A fabric reset leaves the core to finish its own abort, so BUSY and
-  // BIST_BUSY follow the synchronized core levels until those first read
-  // low. In normal operation the flags alone are used, so BUSY falls in
-  // the cycle that LAYER_END is set.
-  assign status_busy      = layer_busy | (layer_orphan & layer_active);
-  assign status_bist_busy = bist_busy  | (bist_orphan  & bist_active);
+  // BIST_BUSY follow the synchronized core levels, and the start exchanges
+  // that cross through the reset, until those first read low. In normal
+  // operation the flags alone are used, so BUSY falls in the cycle that
+  // LAYER_END is set.
+  logic layer_level;
+  logic bist_level;
+
+  assign layer_level = layer_active | capture_busy;
+  assign bist_level  = bist_active | bist_start_busy;
+
+  assign status_busy      = layer_busy | (layer_orphan & layer_level);
+  assign status_bist_busy = bist_busy  | (bist_orphan  & bist_level);
 
   assign start_blocked = status_busy
                        | status_bist_busy
@@ -354,8 +374,8 @@ module hayle_registers (
                     | (request_layer & (start_blocked | config_invalid))
                     | (request_bist & start_blocked);
 
-  assign layer_accept = ctrl_wait & request_layer & ~ctrl_error;
-  assign bist_accept  = ctrl_wait & request_bist  & ~ctrl_error;
+  assign layer_accept = ctrl_wait & rst_n & request_layer & ~ctrl_error;
+  assign bist_accept  = ctrl_wait & rst_n & request_bist  & ~ctrl_error;
 
   assign layer_request = layer_accept;
   assign bist_request  = bist_accept;
@@ -412,7 +432,7 @@ module hayle_registers (
     end
   end
 
-  assign layer_orphan_next = layer_orphan & layer_active;
+  assign layer_orphan_next = layer_orphan & layer_level;
 
   logic       bist_busy_next;
   logic       bist_orphan_next;
@@ -444,7 +464,7 @@ module hayle_registers (
     end
   end
 
-  assign bist_orphan_next = bist_orphan & bist_active;
+  assign bist_orphan_next = bist_orphan & bist_level;
 
   // The orphan flags reset to 1 and clear once the core level reads low.
   always_ff @(posedge clk) begin
@@ -516,8 +536,8 @@ module hayle_registers (
   logic        status_busy_next;
   logic        status_bist_busy_next;
 
-  assign status_busy_next      = layer_busy_next | (layer_orphan_next & layer_active);
-  assign status_bist_busy_next = bist_busy_next  | (bist_orphan_next  & bist_active);
+  assign status_busy_next      = layer_busy_next | (layer_orphan_next & layer_level);
+  assign status_bist_busy_next = bist_busy_next  | (bist_orphan_next  & bist_level);
 
   always_comb begin
     status_next     = '0;
