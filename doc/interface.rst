@@ -104,7 +104,7 @@ layer uses the whole memory as one vector.
 3.2 Results
 -----------
 
-The result of row ``n`` is
+The result of row ``n`` is::
 
     y[n] = sum over channels k that are not outliers of
            a[k] * L[n][k / 128][c[n][k]] * 2^E[n][k / 128]
