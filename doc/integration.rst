@@ -119,9 +119,10 @@ cycle with no stall between strips, blocks or passes.
 
 The register block is a 32-bit AHB-Lite slave on ``fabric_clk`` with a
 4 KB window decoded on ``haddr[11:0]``. Only word accesses are supported.
-Reads and writes complete with no wait state and OKAY, and errors get a
-two-cycle ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are
-ignored. The ``hready`` input must be the bus's ``hready`` from the
+Reads and writes complete with no wait state and OKAY, except that a
+write to CTRL takes one wait state, and errors get a two-cycle ERROR
+response (Hayle-GEMM interface, section 5.2). ``hburst``, ``hprot`` and
+``hmastlock`` are ignored. The ``hready`` input must be the bus's ``hready`` from the
 interconnect, not this block's ``hreadyout``, because a transfer addressed
 to the block while it is in reset is captured from it and served after the
 reset. ``irq`` is a level output on ``fabric_clk``. The registers are
@@ -135,8 +136,9 @@ lower left corner, for i = 0 to 7 and j = 0 to 6. A bump carries VDD where
 i + j is even and VSS where it is odd, which gives 28 of each. The chip's
 40 um bump grid must therefore line up with the block's origin, with the
 same checkerboard. Under the bumps the block runs M9 north-south and M8
-east-west in VDD and VSS pairs, and each bump lands on a 16 um pad on the
-M9 strap of its net.
+east-west in 2 um straps, and two M9 straps of each net lie under every
+16 um pad. Each pad must connect to both M9 straps of its net, because
+the sign-off feeds the top on both (Hayle-GEMM specification, section 8).
 
 The block's IR budget is a static drop of 2.4% per rail at the power-virus
 power, measured from the bump sites to the cells. It is split as 1.8% for
@@ -163,13 +165,14 @@ shift    1            1              10 ns on both clock pins
 
 In test mode the reset pins act directly on the logic and bypass the
 synchronizers. The SRAMs are not on the chains. They are tested by memory
-BIST, started with CTRL.BIST_START over AHB-Lite while the block is idle,
-which takes about 2,600 core cycles.
+BIST, started with CTRL.BIST_START over AHB-Lite while the block is idle.
+It runs for 2,560 core cycles and raises BIST_END within 2,580 core cycles
+of the end of the write (Hayle-GEMM interface, section 6.4).
 
 9 Sign-off status
 =================
 
-Sign-off has not been run yet, at either level. No figure in these notes
-comes from a run, and the figures marked as estimates in the specification
-remain estimates. This section will give the result of each level and any
-target that stays open once sign-off has been run.
+Sign-off has been run at both levels. The tile's run passes, and the
+top's still has checks open, so the block is not signed off. The result of
+every target and the run that measured it are listed in the Hayle-GEMM
+README, section Targets and results.

@@ -225,7 +225,8 @@ Offset  Register       Access  Reset        Fields
 0x008   STATUS         RO      see below    state and outcome of the last layer and BIST
 0x00C   IRQ_STATUS     RW1C    0            bit 0 LAYER_END, bit 1 BIST_END
 0x010   IRQ_ENABLE     RW      0            bit 0 LAYER_END, bit 1 BIST_END
-0x014   BIST_RESULT    RO      0            bits 8:0, one fail bit per SRAM
+0x014   BIST_RESULT    RO      0            bits 8:0, one fail bit per SRAM, from
+                                            the last BIST that ran to its end
 0x020   GROUPS         RW      1            bits 9:0, G (1 to 512)
 0x024   STRIPS         RW      1            bits 15:0, S (1 to 65,535)
 0x028   CODE_BITS      RW      4            bits 2:0, 2, 3 or 4
@@ -255,9 +256,11 @@ Bit  Field            Meaning
 ===  ===============  ========================================================
 
 Bits 8 to 11 are cleared by an accepted START and set when the layer ends.
-Bits 12 and 13 are cleared by an accepted BIST_START. ``irq`` is high while
-any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set. LAYER_END is set
-when a layer ends in any way, and BIST_END when a BIST ends in any way.
+A layer ends once both input packets have ended and the result sink has
+accepted the last result beat, if any. Bits 12 and 13 are cleared by an
+accepted BIST_START. ``irq`` is high while any bit of IRQ_STATUS is set
+whose IRQ_ENABLE bit is set. LAYER_END is set when a layer ends in any
+way, and BIST_END when a BIST ends in any way.
 
 BIST_RESULT bits are assigned to the SRAMs in this order: code banks 0 and
 1 (bits 0 to 3, two SRAMs a bank), activations (bit 4), level tables (bits
@@ -288,21 +291,25 @@ queue is full                                  room, else ``s_param_tready`` fal
 Activation writes and binning reads            reads take precedence; writes use free cycles
 =============================================  ===============================================
 
-An accepted START sets BUSY and CAPTURE at the end of its data phase.
-CAPTURE stays set for the whole request and acknowledge exchange with the
-core, about six fabric and six core cycles. BUSY clears when the layer
+An accepted START sets BUSY and CAPTURE, and an accepted BIST_START sets
+BIST_BUSY, at the end of the write's wait state (section 5.2), so a read
+that follows the write sees them set. CAPTURE stays set for the whole
+request and acknowledge exchange with the core, which takes at most 11
+fabric cycles at the clock periods of section 2. BUSY clears when the layer
 ends.
 
 5.2 AHB-Lite transfers
 ----------------------
 
 Reads and writes complete with no wait state and an OKAY response, except
-writes to CTRL. A CTRL write takes one wait state, because its refusal
-depends on ``hwdata``, and an ERROR response to it follows that wait
+word writes to CTRL. A word write to CTRL takes one wait state, because its
+refusal depends on ``hwdata``, and an ERROR response to it follows that
+wait state. A word read of CTRL completes with no wait state and reads 0,
+and other accesses at its offset get the ERROR response without a wait
 state. An ERROR response takes two cycles, the first with ``hreadyout``
-low. IDLE and
-BUSY transfers get a zero-wait OKAY response. ``hburst``, ``hprot`` and
-``hmastlock`` are ignored, so a burst is a series of single transfers.
+low. IDLE and BUSY transfers get a zero-wait OKAY response. ``hburst``,
+``hprot`` and ``hmastlock`` are ignored, so a burst is a series of single
+transfers.
 
 An address phase to this block that completes (``hsel``, ``hready`` and
 ``htrans[1]`` high) while the fabric logic is in reset is captured, and its
@@ -356,10 +363,11 @@ alone                pointer is cleared. ``s_code_tready``,       is in reset. A
 ``fabric_rst_n``     a running layer is aborted as in section     every fabric register takes its reset
 alone                6.3, and a running BIST is stopped. A        value; the layer configuration takes it
                      START accepted before the fabric logic       once a START in flight has been
-                     entered reset still reaches the core, and    captured. BUSY reads 1 until the core
-                     its layer is aborted as in section 6.3. A    has finished the abort. ``irq`` is low.
-                     BIST_START accepted so starts no BIST.
-                     No other core state changes.
+                     entered reset still reaches the core, and    captured. BUSY and BIST_BUSY read 1
+                     its layer is aborted as in section 6.3. A    until the core has finished the abort
+                     BIST_START accepted so still reaches the     or stopped the BIST. ``irq`` is low.
+                     core, and its BIST is stopped. No other
+                     core state changes.
 both                 as for ``core_rst_n``                        as for ``fabric_rst_n``
 ===================  ===========================================  ===========================================
 
@@ -378,22 +386,28 @@ reset is accepted if the core is out of reset and idle.
 ---------
 
 A layer is aborted by an out-of-turn record or by a fabric reset. Binning
-stops at once and the tiles are cleared. Each input stream whose packet for
-the layer has not ended is drained: its beats are accepted and discarded up
-to and including the next beat with ``tlast``. A result beat that is
-waiting stays valid and unchanged until it is accepted. If the result
-packet has started and its last beat so far did not carry ``tlast``, one
-more beat of zeros with ``tlast`` follows. A result packet that has not
-started is not sent. After an out-of-turn record the layer then ends with
-LAYER_ABORTED and LAYER_END, and BUSY clears. After a fabric reset the
-fabric registers keep their reset values, so no LAYER_END is raised, and
-BUSY reads 1 until the abort has ended. A START is refused until then.
+stops and the tiles are cleared. After an out-of-turn record, result beats
+that are already computed can still be presented up to the fourth core
+cycle after the record is accepted, and from the fifth no new beat is
+presented other than the closing beat of zeros. Each input stream whose
+packet for the layer has not ended is drained: its beats are accepted and
+discarded up to and including the next beat with ``tlast``. A result beat
+that is waiting stays valid and unchanged until it is accepted. If the
+result packet has started and its last beat so far did not carry
+``tlast``, one more beat of zeros with ``tlast`` follows. A result packet
+that has not started is not sent. After an out-of-turn record the layer
+then ends with LAYER_ABORTED and LAYER_END, and BUSY clears. After a fabric
+reset the fabric registers keep their reset values, so no LAYER_END is
+raised, and BUSY reads 1 until the abort has ended. A START is refused
+until then.
 
 6.4 Memory BIST
 ---------------
 
 BIST_START runs March C- over all nine SRAMs in the core domain. Both input
-streams are held not ready while it runs. It takes about 2,600 core cycles.
+streams are held not ready while it runs. It takes 2,560 core cycles, and
+BIST_END is raised within 2,580 core cycles of the end of the BIST_START
+data phase at the clock periods of section 2.
 At the end BIST_RESULT shows the SRAMs that failed, BIST_DONE is set,
 BIST_FAIL is set if any bit of BIST_RESULT is set, and BIST_END is raised.
 SRAM contents are undefined after a BIST.

@@ -231,7 +231,12 @@ The workload figure (``weights_per_kcycle``) uses this window. The
 throughput runs at fixed K (``weights_per_kcycle_k128`` and the like)
 count from the first code beat of the fourth block instead, the first
 that binning paces, so that they measure the rate that is sustained once
-the two code banks are full.
+the two code banks are full. In the runs of whole blocks this window takes
+exactly 65 cycles a group, which gives 63,015. A layer whose last block is
+partial takes a few cycles more, so its figure falls short although
+binning never stalls. At K = 4,224 over 17 strips the window is three
+cycles longer than 65 cycles for each of its 549 counted groups and gives
+63,010 (run rtl-bench-1 for both figures).
 
 6 Clocks, resets and modes
 ==========================
@@ -253,7 +258,14 @@ Setup uncertainty is 28 ps and hold uncertainty 10 ps in both modes. Setup
 is timed at SS, 0.63 V, 100 C and hold at SS and FF, with 5% on-chip
 variation. Signals between the domains cross only through two-flop
 synchronizers and handshakes, and their paths are bounded by a maximum
-delay rather than cut.
+delay of one core period rather than cut. A synchronizer's output follows
+its input at the second or third edge of its receiving clock. The START
+exchange crosses four times, with one more register after each crossing
+but the last, so with its four paths it lasts at most 12 core and 7 fabric
+cycles (28.75 ns) and ends within 11 fabric cycles. BIST_END is likewise
+set at most 2,571 core cycles (2,560 of March C-, nine of synchronizer and
+registers, two of paths) and 3 fabric cycles after the end of the
+BIST_START data phase, which is within 2,580 core cycles.
 
 6.2 Resets
 ----------
@@ -414,10 +426,11 @@ VDD where i + j is even and VSS where it is odd. That is 56 bumps, and
 every tile sees the same four (two of each net). A bump row at
 y = 20 + 40j lands at local y = 280 - 20 - 40j in a north tile, and the
 parity of its net is kept only when the die height divided by 40 um is odd.
-M9 runs north-south and M8 east-west, in VDD and VSS pairs under each bump
-column and row. M7 straps over the tiles, at a pitch of 20 um or less, drop
-onto the tile's M6 power pins. The spine has its own M1, M2, M5 and M6 grid
-below M7, and the top adds no strap below M7 over a tile.
+M9 runs north-south and M8 east-west in 2 um straps, two of each net
+every 20 um, so that two straps of each net lie under every 16 um pad. M7
+straps over the tiles, at a pitch of 20 um or less, drop onto the tile's
+M6 power pins. The spine has its own M1, M2, M5 and M6 grid below M7, and
+the top adds no strap below M7 over a tile.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times the
 power-virus power. Static drop scales with current, so this is 2.4% at the
@@ -428,16 +441,19 @@ as listed in the following table (at 0.63 V).
 Level  Share       Drop        Fed at
 =====  ==========  ==========  ================================================
 top    1.8%        11.3 mV     the bump sites only, each over its 16 um pad on
-                               the M9 strap of its net
+                               both M9 straps of its net
 tile   0.6%        3.8 mV      only where the top's M7 straps cross its M6 pins
 total  2.4%        15.1 mV     (3% = 18.9 mV at 1.25 times the virus power)
 =====  ==========  ==========  ================================================
 
 The feed points are written into the sign-off settings of both levels by
 ``scripts/feed_points.tcl``, which reads the two power grids. The tile is
-fed at 60 points a rail, where the four M7 straps of each net cross the
-tile's 15 M6 straps of that net. The top is fed at three points 6 um apart
-on the M9 strap under each of the 28 bumps of each net.
+fed at 225 points a rail, where the 15 M7 straps of each net over it cross
+its 15 M6 straps of that net. The top is fed at 16 points under each of
+the 28 bumps of each net, eight points 2 um apart along each of the two M9
+straps of the bump's net. Fed on one strap at each bump, the top's VDD
+drop read 1.73% instead of 1.45% in the grid trials (run top-ir-1, trials
+9f and 9).
 
 Feeding the tile only at the M7 crossings counts the drop along its M6
 straps between those vias in the tile. That drop grows with the square of

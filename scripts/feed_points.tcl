@@ -5,7 +5,7 @@
 # Writes the sign-off power sources of both levels from the power grids:
 #   TOP_DB=... TILE_DB=... OUT=signoff openroad -exit scripts/feed_points.tcl
 # The tile is fed where the top's M7 straps cross its M6 power pins, and the
-# top at each bump, over its 16 um pad, on the M9 strap of the bump's net.
+# top at each bump, over its 16 um pad, on every M9 strap of the bump's net.
 proc open_block {path} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
