@@ -18,11 +18,13 @@ design's own hazards in ordinary operation, at limits, on errors and across
 resets. Rows R1 to R10 come from that review of the plan. Rows S1 to S4
 come from a second pass over the plan against the reset, abort and
 AHB-Lite rules. Rows D1 to D6 were found while the sizes and margins of the
-specification were derived. Nothing was run for any finding. Every test
-named below is a testbench run, given by its plusargs, or a planned check.
-The testbench runs are in the bench and pass on the RTL at the commit that
-adds them (run ``rtl-bench-1`` in the run records). The checks of the
-netlist and layout have not been run yet.
+specification were derived, and row D7 in RTL simulation at the ports.
+Nothing was run for any finding of the plan. Every test
+named below is a testbench run, given by its plusargs, or a check of the
+netlist or layout. The testbench runs are in the bench and pass on the RTL
+at the commit that adds them (run ``rtl-bench-1`` in the run records). The
+tests of rows D2, D3 and D7 fail on the RTL before their fix and pass
+after it (run ``rtl-bench-2``).
 
 The review recomputed the following budgets and found no fault in them:
 tile area (about 4,190 scan flip-flops in 3,200 um2), tile pins (about 400
@@ -130,22 +132,22 @@ yet in the interface specification or the RTL.
 |      | overwrite channels 4,096 to 4,223 before they  |          | (specification, section 2.2).              |                                |
 |      | are read.                                      |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D2   | ``fabric_rst_n`` falls one fabric cycle before | medium   | Open. Proposed: the core answers every     | ``test=reset_sweep``, fabric   |
-|      | the data phase of a START ends. The fabric     |          | start request that reaches it, and one     | reset at each cycle of the     |
-|      | logic is not yet in reset, so START gets OKAY  |          | that arrives while the copy of the fabric  | START and capture handshake,   |
-|      | and sets its request, but the core's copy of   |          | reset is asserted ends as an abort with    | then a second layer against    |
-|      | the reset has already cleared its half of the  |          | both packets drained. This changes the     | the model                      |
-|      | handshake. The layer never starts and is never |          | interface, sections 6.2 and 6.3. Until     |                                |
-|      | aborted, its packets stay at the inputs, and   |          | then the stream partners are reset with    |                                |
-|      | the next START takes them as its own.          |          | ``fabric_rst_n`` too.                      |                                |
+| D2   | ``fabric_rst_n`` falls one fabric cycle before | medium   | Fixed. The start exchanges are cleared by  | ``test=reset_sweep``, fabric   |
+|      | the data phase of a START ends. The fabric     |          | the core reset alone, so an accepted START | reset swept across the START   |
+|      | logic is not yet in reset, so START gets OKAY  |          | reaches the core through a fabric reset,   | and BIST_START writes, then a  |
+|      | and sets its request, but the core's copy of   |          | and the core aborts its layer with both    | layer with fresh packets       |
+|      | the reset has already cleared its half of the  |          | packets drained. The configuration stays   | against the model              |
+|      | handshake. The layer never starts and is never |          | still until the exchange ends (interface,  |                                |
+|      | aborted, its packets stay at the inputs, and   |          | sections 6.2 and 6.3). BIST_START alike.   |                                |
+|      | the next START takes them as its own.          |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| D3   | The address phase of an unaligned access       | medium   | Open. Proposed: a data phase not finished  | ``test=reset_alone`` with      |
-|      | completes at the edge at which the fabric      |          | when the fabric logic enters reset is held | accesses swept across the      |
-|      | logic enters reset. Its data phase falls in    |          | with ``hreadyout`` low and served when     | reset edge, AHB-Lite protocol  |
-|      | reset, where ``hreadyout`` is forced high, so  |          | reset ends, as for S1, and an ERROR whose  | checker                        |
-|      | the master sees a one-cycle or missing ERROR   |          | first cycle was driven finishes its        |                                |
-|      | instead of the two-cycle response. A START in  |          | second. This changes the interface,        |                                |
-|      | the same place ends with OKAY and no effect.   |          | section 5.2.                               |                                |
+| D3   | The address phase of an unaligned access       | medium   | Fixed. An ERROR whose first cycle was      | ``test=ahb``, errors swept     |
+|      | completes at the edge at which the fabric      |          | driven finishes its second in reset, and a | across the reset edge, two-    |
+|      | logic enters reset. Its data phase falls in    |          | CTRL write whose wait state ends in reset  | cycle ERROR monitor in every   |
+|      | reset, where ``hreadyout`` is forced high, so  |          | gets the ERROR response (interface,        | run                            |
+|      | the master sees a one-cycle or missing ERROR   |          | section 5.2).                              |                                |
+|      | instead of the two-cycle response. A START in  |          |                                            |                                |
+|      | the same place ends with OKAY and no effect.   |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | D4   | K = 4,096, short layer, two strips (16         | low      | None in the design. The bar applies to the | ``test=workload``,             |
 |      | blocks). The 305 parameter beats before the    |          | workload, whose first group must start     | ``test=short``                 |
@@ -170,4 +172,12 @@ yet in the interface specification or the RTL.
 |      | third edge after the pin falls, not the        |          |                                            |                                |
 |      | second. Beats at the edges before that are     |          |                                            |                                |
 |      | accepted and then cleared.                     |          |                                            |                                |
++------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| D7   | A core reset falls while the end event of a    | high     | Fixed. The outcomes that cross to the      | ``test=reset_alone`` and       |
+|      | layer that ended normally crosses to the       |          | fabric have no reset, so they stay as      | ``test=requests``, core reset  |
+|      | fabric. The outcome register is reset to       |          | launched. A run cut by the core reset is   | swept across the layer and     |
+|      | aborted under the request, so STATUS reads     |          | reported by the fabric's own view of that  | BIST end, STATUS read every    |
+|      | LAYER_ABORTED without CORE_RESET, or both      |          | reset (interface, section 6.2).            | fabric cycle                   |
+|      | outcomes, or neither, when the fabric samples  |          |                                            |                                |
+|      | it as it changes. The BIST outcome alike.      |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+

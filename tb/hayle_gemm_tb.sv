@@ -661,6 +661,24 @@ module hayle_gemm_tb;
     irq_last = irq;
   end
 
+  // ---- two-cycle ERROR at the ports
+  // The monitor starts after the power-on reset, because the response
+  // registers run through a reset and start from a random state.
+  bit response_watch = 1'b0;
+  bit error_started  = 1'b0;
+
+  always @(posedge fabric_clk) begin : response_monitor
+    if (response_watch) begin
+      if (error_started && !(hreadyout === 1'b1 && hresp === 1'b1)) begin
+        fail($sformatf("ERROR response cut after its first cycle: hreadyout %b hresp %b in the second", hreadyout, hresp));
+      end
+      if (!error_started && hreadyout === 1'b1 && hresp === 1'b1) begin
+        fail("one-cycle ERROR response: hreadyout and hresp high with no first cycle");
+      end
+    end
+    error_started = hreadyout === 1'b0 && hresp === 1'b1;
+  end
+
   // ==========================================================================
   // Bus tasks
   // ==========================================================================
@@ -1026,6 +1044,7 @@ module hayle_gemm_tb;
     #(0.7);
     fabric_rst_n = 1'b1;
     wait_fabric(10);
+    response_watch = 1'b1;
     $asserton;
     reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "after power-on reset");
   endtask
@@ -1747,6 +1766,197 @@ module hayle_gemm_tb;
     test_mode = 1'b0;
   endtask
 
+  // STATUS read in every fabric cycle. Each read must show at most one of
+  // the outcome bits, none of the clean bits, and the cut outcome only once
+  // CORE_RESET has been read set. An outcome must not change once read.
+  bit        watch_core_reset = 1'b0;
+  bit [31:0] watch_outcome    = '0;
+  bit [4:0]  watch_reported   = '0;
+
+  // Each rule is reported once a trial, so that one fault does not hide the
+  // later trials behind the limit on printed errors.
+  function automatic void watch_fail(int rule, string text);
+    if (!watch_reported[rule]) fail(text);
+    watch_reported[rule] = 1'b1;
+  endfunction
+
+  function automatic void watch_begin();
+    watch_core_reset = 1'b0;
+    watch_outcome    = '0;
+    watch_reported   = '0;
+  endfunction
+
+  task automatic watch_status(int reads, bit [31:0] outcome_bits, bit [31:0] cut_bit, bit [31:0] clean_bits,
+                              output bit [31:0] status);
+    ahb_response response;
+    @(negedge fabric_clk);
+    for (int read = 0; read < reads; read++) ahb_issue(make_request(1'b0, REG_STATUS, 32'h0));
+    for (int read = 0; read < reads; read++) begin
+      ahb_collect(response);
+      status = response.data;
+      if (response.error) watch_fail(4, "STATUS read got ERROR");
+      if (status[2]) watch_core_reset = 1'b1;
+      if ((status & outcome_bits) == outcome_bits) begin
+        watch_fail(0, $sformatf("STATUS 0x%08h at fabric cycle %0d: two outcomes at once", status, response.cycle));
+      end
+      if ((status & cut_bit) != 0 && !watch_core_reset) begin
+        watch_fail(1, $sformatf("STATUS 0x%08h at fabric cycle %0d: outcome of a cut before CORE_RESET was read", status,
+                                response.cycle));
+      end
+      if ((status & clean_bits) != 0) begin
+        watch_fail(2, $sformatf("STATUS 0x%08h at fabric cycle %0d: error bit on a clean run", status, response.cycle));
+      end
+      if (watch_outcome != 0 && (status & outcome_bits) != watch_outcome) begin
+        watch_fail(3, $sformatf("STATUS 0x%08h at fabric cycle %0d: outcome 0x%08h changed after it was read", status,
+                                response.cycle, watch_outcome));
+      end
+      if ((status & outcome_bits) != 0) watch_outcome = status & outcome_bits;
+    end
+  endtask
+
+  // A small layer runs to its end, and a 20 ns core reset falls offset_ns
+  // after its last result beat is accepted.
+  task automatic core_reset_at_layer_end(real offset_ns, inout int done_count, inout int aborted_count);
+    hayle_layer layer;
+    bit [31:0]  status;
+    bit [31:0]  pending;
+    bit [31:0]  outcome_bits;
+    bit [31:0]  clean_bits;
+    real        limit;
+    outcome_bits = STATUS_LAYER_DONE | STATUS_LAYER_ABORTED;
+    clean_bits   = STATUS_ORDER_ERROR | STATUS_FRAME_ERROR;
+    layer = new_layer(1, 1, 4, 2, STYLE_RANDOM, 1'b1);
+    @(posedge fabric_clk);
+    while (fabric_cycle % 3 != 0) @(posedge fabric_clk);
+    start_layer(layer);
+    wait (result_mode == RESULT_CLOSED);
+    if (result_next != layer.result_beats()) begin
+      fail($sformatf("layer closed after %0d of %0d result beats", result_next, layer.result_beats()));
+    end
+    pulse_reset_later(1'b1, 1'b0, RESET_MIN_NS, offset_ns);
+    watch_begin();
+    watch_status(40, outcome_bits, STATUS_LAYER_ABORTED, clean_bits, status);
+    wait_pulses();
+    limit = $realtime + 200.0;
+    while ((status & (STATUS_BUSY | STATUS_CORE_RESET)) != 0 && $realtime < limit) begin
+      watch_status(4, outcome_bits, STATUS_LAYER_ABORTED, clean_bits, status);
+    end
+    if ((status & STATUS_STATE_BITS) != 0) fail($sformatf("STATUS 0x%08h 200 ns after the core reset: not idle", status));
+    if ((status & outcome_bits) == STATUS_LAYER_DONE) done_count++;
+    else if ((status & outcome_bits) == STATUS_LAYER_ABORTED) aborted_count++;
+    else fail($sformatf("STATUS 0x%08h after a core reset %0.3f ns after the last result beat: no single outcome", status, offset_ns));
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != IRQ_LAYER_END) fail($sformatf("IRQ_STATUS 0x%08h after the layer end and core reset, expected LAYER_END", pending));
+    reg_write(REG_IRQ_STATUS, IRQ_LAYER_END);
+    wait_fabric(20);
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != 0) fail($sformatf("IRQ_STATUS 0x%08h: a second event after the core reset at %0.3f ns", pending, offset_ns));
+    watch_status(1, outcome_bits, STATUS_LAYER_ABORTED, clean_bits, status);
+    drop_sources();
+    expect_idle = 1'b1;
+  endtask
+
+  // Time from BIST_START to irq with BIST_END enabled, at the clock phase of
+  // the trials.
+  task automatic calibrate_bist(output real end_ns);
+    ahb_response response;
+    bit [31:0]   result;
+    real         start_ns;
+    reg_write(REG_IRQ_ENABLE, IRQ_BIST_END);
+    @(posedge fabric_clk);
+    while (fabric_cycle % 3 != 0) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    start_ns = $realtime;
+    ahb_issue(make_request(1'b1, REG_CTRL, CTRL_BIST_START));
+    ahb_collect(response);
+    if (response.error) fail("BIST_START got ERROR");
+    wait (irq);
+    end_ns = $realtime - start_ns;
+    reg_expect(REG_STATUS, STATUS_BIST_DONE, ~STATUS_LAYER_BITS, "(BIST calibration)");
+    reg_read(REG_BIST_RESULT, result);
+    if (result != 0) fail($sformatf("BIST_RESULT 0x%08h, expected no failing SRAM", result));
+    reg_write(REG_IRQ_STATUS, IRQ_BIST_END);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    bist_status = STATUS_BIST_DONE;
+    $display("calibration: irq at %0.1f ns after BIST_START", end_ns);
+  endtask
+
+  // A BIST on good memories with a 20 ns core reset falling offset_ns from
+  // the calibrated irq. BIST_RESULT holds the last BIST that ran to its end,
+  // so it reads 0 whichever outcome is reported.
+  task automatic core_reset_at_bist_end(real end_ns, real offset_ns, inout int done_count, inout int failed_count);
+    ahb_response response;
+    bit [31:0]   status;
+    bit [31:0]   pending;
+    bit [31:0]   result;
+    bit [31:0]   outcome_bits;
+    real         start_ns;
+    real         limit;
+    outcome_bits = STATUS_BIST_DONE | STATUS_BIST_FAIL;
+    @(posedge fabric_clk);
+    while (fabric_cycle % 3 != 0) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    start_ns = $realtime;
+    ahb_issue(make_request(1'b1, REG_CTRL, CTRL_BIST_START));
+    ahb_collect(response);
+    if (response.error) fail("BIST_START got ERROR");
+    pulse_reset_later(1'b1, 1'b0, RESET_MIN_NS, start_ns + end_ns + offset_ns - $realtime);
+    watch_begin();
+    wait_until(start_ns + end_ns - 40.0);
+    watch_status(60, outcome_bits, STATUS_BIST_FAIL, 32'h0, status);
+    wait_pulses();
+    limit = $realtime + 200.0;
+    while ((status & (STATUS_BIST_BUSY | STATUS_CORE_RESET)) != 0 && $realtime < limit) begin
+      watch_status(4, outcome_bits, STATUS_BIST_FAIL, 32'h0, status);
+    end
+    if ((status & STATUS_STATE_BITS) != 0) fail($sformatf("STATUS 0x%08h 200 ns after the core reset: not idle", status));
+    reg_read(REG_BIST_RESULT, result);
+    if ((status & outcome_bits) == STATUS_BIST_DONE) begin
+      done_count++;
+    end else if ((status & outcome_bits) == STATUS_BIST_FAIL) begin
+      failed_count++;
+    end else begin
+      fail($sformatf("STATUS 0x%08h after a core reset %0.3f ns from the BIST end: no single outcome", status, offset_ns));
+    end
+    if (result != 0) fail($sformatf("BIST_RESULT 0x%08h on good memories with STATUS 0x%08h", result, status));
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != IRQ_BIST_END) fail($sformatf("IRQ_STATUS 0x%08h after the BIST end and core reset, expected BIST_END", pending));
+    reg_write(REG_IRQ_STATUS, IRQ_BIST_END);
+    wait_fabric(20);
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != 0) fail($sformatf("IRQ_STATUS 0x%08h: a second event after the core reset at %0.3f ns", pending, offset_ns));
+    bist_status = status & STATUS_BIST_BITS;
+    $display("core reset %0.1f ns from the BIST end: STATUS 0x%08h, BIST_RESULT 0x%08h", offset_ns, status, result);
+  endtask
+
+  // Offsets up to 8 ns, where the end and the reset cross together, are
+  // taken in finer steps.
+  task automatic core_reset_at_layer_ends();
+    int done_count;
+    int aborted_count;
+    $display("core reset at the end of a layer");
+    flow = full_rate();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    done_count    = 0;
+    aborted_count = 0;
+    for (int step = 0; step <= 20; step++) core_reset_at_layer_end(step * 0.4, done_count, aborted_count);
+    for (int step = 1; step <= 6; step++) core_reset_at_layer_end(8.0 + step * 2.0, done_count, aborted_count);
+    $display("core reset after the last result beat: LAYER_DONE in %0d trials, LAYER_ABORTED in %0d", done_count, aborted_count);
+  endtask
+
+  task automatic core_reset_at_bist_ends();
+    real end_ns;
+    int  done_count;
+    int  failed_count;
+    $display("core reset at the end of a BIST");
+    calibrate_bist(end_ns);
+    done_count   = 0;
+    failed_count = 0;
+    for (int step = 0; step <= 8; step++) core_reset_at_bist_end(end_ns, step * 1.3 - 11.0, done_count, failed_count);
+    $display("core reset around the BIST end: BIST_DONE in %0d trials, BIST_FAIL in %0d", done_count, failed_count);
+    run_layer(new_layer(1, 1, 3, 4, STYLE_RANDOM, 1'b1));
+  endtask
+
   task automatic test_reset_alone();
     core_reset_mid_layer();
     fabric_reset_mid_layer();
@@ -1756,6 +1966,7 @@ module hayle_gemm_tb;
     fabric_first_access();
     core_first_start();
     test_mode_core_reset();
+    core_reset_at_layer_ends();
   endtask
 
   // ==========================================================================
@@ -1866,6 +2077,124 @@ module hayle_gemm_tb;
     $display("calibration: CAPTURE clear by %0.1f ns, irq at %0.1f ns after START", capture_ns, end_ns);
   endtask
 
+  // The next layer's packets queued behind what is left of the current ones,
+  // as a source that was not reset sends them.
+  function automatic hayle_layer queue_behind(hayle_layer next);
+    if (code_active) begin
+      for (int beat = active_layer.code_beat.size() - 1; beat >= code_index; beat--) begin
+        next.code_beat.push_front(active_layer.code_beat[beat]);
+        next.code_mark.push_front(active_layer.code_mark[beat]);
+      end
+    end
+    if (param_active) begin
+      for (int beat = active_layer.param_beat.size() - 1; beat >= param_index; beat--) begin
+        next.param_beat.push_front(active_layer.param_beat[beat]);
+        next.param_mark.push_front(active_layer.param_mark[beat]);
+      end
+    end
+    return next;
+  endfunction
+
+  // One trial: a layer of the reset configuration waits at both inputs, the
+  // CTRL write that carries the request has its address phase close at
+  // fabric edge N, and the fabric reset pin falls offset_ns from N. An OKAY
+  // START must end in a run or an abort that drains both packets before BUSY
+  // reads 0, an OKAY BIST_START must leave BIST_BUSY clear, and in every
+  // case the next START runs a layer against the model with the stream
+  // partners left running.
+  task automatic start_meets_fabric_reset(bit [31:0] request, real offset_ns, real length_ns);
+    hayle_layer  layer;
+    hayle_layer  next_layer;
+    ahb_response response;
+    bit [31:0]   status;
+    bit [31:0]   pending;
+    bit [31:0]   result;
+    bit [31:0]   expected;
+    bit          accepted;
+    bit          served_after;
+    real         reference_ns;
+    real         limit;
+    string       name;
+    string       outcome;
+
+    name  = request == CTRL_START ? "START" : "BIST_START";
+    layer = new_layer(1, 1, 4, 0);
+    configure(layer);
+    load_sources(layer);
+    expect_idle = request != CTRL_START;
+    @(posedge fabric_clk);
+    while (fabric_cycle % 3 != 0) @(posedge fabric_clk);
+    reference_ns = $realtime;
+    pulse_reset_later(1'b0, 1'b1, length_ns, 3.0 * fabric_period_ns + offset_ns);
+    wait_negedge_after(reference_ns, 1);
+    ahb_issue(make_request(1'b1, REG_CTRL, request));
+    ahb_collect(response);
+    accepted = !response.error;
+    wait_pulses();
+    served_after = accepted && response.cycle > fabric_rise_cycle;
+    wait_fabric(6);
+
+    if (request == CTRL_START && served_after) begin
+      outcome = "served after the reset";
+      result_mode = RESULT_NORMAL;
+      finish_layer(layer);
+    end else if (request == CTRL_START && accepted) begin
+      wait_not_busy(20000.0, status, 2);
+      outcome = $sformatf("accepted before the reset, %0d code and %0d parameter beats taken, %0d results", code_index,
+                          param_index, result_next);
+      if (!code_ended || !param_ended) begin
+        fail($sformatf("START got OKAY at fabric reset offset %0.3f ns, but BUSY reads 0 with %0d of %0d code and %0d of %0d %s",
+                       offset_ns, code_index, layer.code_beat.size(), param_index, layer.param_beat.size(),
+                       "parameter beats taken"));
+      end
+      if (result_next != 0 && result_mode != RESULT_CLOSED) fail("result packet of an aborted layer left open");
+      if (status != 32'h0) fail($sformatf("STATUS 0x%08h after the abort, expected the reset value", status));
+      expect_idle = 1'b1;
+    end else if (request == CTRL_START) begin
+      // The refused START has no effect, so its packets are still waiting
+      // and the next START runs them.
+      outcome = "refused";
+      wait_not_busy(2000.0, status, 2);
+      wait_core(40);
+      if (code_index != 0 || param_index != 0 || result_next != 0) begin
+        fail($sformatf("START got ERROR at fabric reset offset %0.3f ns, but %0d code and %0d parameter beats were taken",
+                       offset_ns, code_index, param_index));
+      end
+      start_layer(layer);
+      finish_layer(layer);
+    end else begin
+      outcome = !accepted ? "refused" : served_after ? "served after the reset" : "accepted before the reset";
+      limit = $realtime + 4000.0 * core_period_ns;
+      reg_read(REG_STATUS, status);
+      while ((status & STATUS_STATE_BITS) != 0 && $realtime < limit) begin
+        wait_fabric(8);
+        reg_read(REG_STATUS, status);
+      end
+      if (status[1]) fail($sformatf("BIST_BUSY still set %0.0f ns after BIST_START, STATUS 0x%08h", 4000.0 * core_period_ns, status));
+      expected = served_after ? STATUS_BIST_DONE : 32'h0;
+      if ((status & ~STATUS_STATE_BITS) != expected) begin
+        fail($sformatf("STATUS 0x%08h after a BIST_START %s at fabric reset offset %0.3f ns, expected 0x%08h", status, outcome,
+                       offset_ns, expected));
+      end
+      reg_read(REG_BIST_RESULT, result);
+      if (result != 0) fail($sformatf("BIST_RESULT 0x%08h on good memories, expected 0", result));
+      reg_read(REG_IRQ_STATUS, pending);
+      if (pending != (served_after ? IRQ_BIST_END : 32'h0)) fail($sformatf("IRQ_STATUS 0x%08h after a BIST_START %s", pending, outcome));
+      reg_write(REG_IRQ_STATUS, IRQ_BIST_END);
+      bist_status = status & STATUS_BIST_BITS;
+      if (code_index != 0 || param_index != 0) fail("packets waiting for START were taken around a BIST_START");
+      expect_idle = 1'b0;
+      result_mode = RESULT_NORMAL;
+      reg_write(REG_CTRL, CTRL_START);
+      finish_layer(layer);
+    end
+    $display("%s with the fabric reset pin at %0.3f ns from its address phase, %0.1f ns long: %s", name, offset_ns, length_ns, outcome);
+
+    next_layer = queue_behind(new_layer(1, 1, 2, 3, STYLE_RANDOM, 1'b1));
+    start_layer(next_layer);
+    finish_layer(next_layer);
+  endtask
+
   task automatic test_reset_sweep();
     real capture_ns;
     real end_ns;
@@ -1920,6 +2249,17 @@ module hayle_gemm_tb;
       reg_write(REG_IRQ_STATUS, IRQ_LAYER_END | IRQ_BIST_END);
       flow = full_rate();
       run_layer(new_layer(random_range(3, 1), 1, random_range(4, 2), random_range(8, 0), STYLE_RANDOM, 1'b1));
+    end
+
+    // START and BIST_START meeting a fabric reset
+    $display("START and BIST_START meeting a fabric reset");
+    flow = full_rate();
+    reg_write(REG_IRQ_STATUS, IRQ_LAYER_END | IRQ_BIST_END);
+    for (int step = 0; step <= 30; step++) begin
+      start_meets_fabric_reset(CTRL_START, (step - 15) * fabric_period_ns / 6.0 + 0.1, RESET_MIN_NS + step % 6);
+    end
+    for (int step = 0; step <= 14; step++) begin
+      start_meets_fabric_reset(CTRL_BIST_START, (step - 7) * fabric_period_ns / 3.0 + 0.1, RESET_MIN_NS + step % 6);
     end
   endtask
 
@@ -2205,11 +2545,51 @@ module hayle_gemm_tb;
 
     // ---- first starts after a core reset, core clock below the fabric clock
     slow_core_starts();
+
+    // ---- core reset meeting the end of a BIST
+    core_reset_at_bist_ends();
   endtask
 
   // ==========================================================================
   // Test: AHB-Lite responses and register reset values
   // ==========================================================================
+
+  // Erroneous address phases that close at fabric edge N while the reset pin
+  // falls from 2.75 cycles before N to a quarter cycle after it, so that the
+  // logic enters reset before N, at N, and in either cycle of the ERROR.
+  task automatic error_meets_fabric_reset();
+    ahb_request  requests [$];
+    string       names [$];
+    ahb_response response;
+    real         reference_ns;
+    real         offset_ns;
+    $display("ERROR responses meeting the entry into a fabric reset");
+    requests.push_back(make_request(1'b0, 12'h001, 32'h0));
+    requests.push_back(make_request(1'b0, 12'h030, 32'h0));
+    requests.push_back(make_request(1'b1, REG_ID, 32'h0));
+    names = '{"unaligned read of 0x001", "read of unmapped 0x030", "write to ID"};
+    foreach (requests[i]) begin
+      string waits;
+      waits = "";
+      for (int step = 0; step < 13; step++) begin
+        offset_ns = (step - 11) * fabric_period_ns / 4.0;
+        @(posedge fabric_clk);
+        reference_ns = $realtime;
+        pulse_reset_later(1'b0, 1'b1, RESET_MIN_NS, 4.0 * fabric_period_ns + offset_ns);
+        wait_negedge_after(reference_ns, 2);
+        ahb_issue(requests[i]);
+        ahb_collect(response);
+        if (!response.error) begin
+          fail($sformatf("%s got OKAY with the fabric reset pin falling %0.3f ns from its address phase", names[i], offset_ns));
+        end
+        waits = {waits, $sformatf(" %0d", response.waits)};
+        wait_pulses();
+        wait_fabric(6);
+      end
+      $display("%s: wait states with the reset pin from -2.75 to +0.25 cycles:%s", names[i], waits);
+    end
+    check_reset_values("after ERROR responses at the entry into a fabric reset");
+  endtask
 
   task automatic test_ahb();
     ahb_response response;
@@ -2367,6 +2747,8 @@ module hayle_gemm_tb;
     wait_fabric(8);
     check_reset_values("after a fabric reset");
     reg_expect(REG_STATUS, 32'h0);
+
+    error_meets_fabric_reset();
   endtask
 
   // ==========================================================================
