@@ -26,6 +26,13 @@ output_ns = [0.0, 0.45]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# ---- power window
+# Power and IR drop are judged over the power virus of the workload run,
+# from its first to its last code beat, which the bench prints.
+[power]
+from_ns = "virus_from_ns"
+to_ns   = "virus_to_ns"
+
 # ---- build products
 [files]
 synth = "build/flow/hayle_tile/1_synth.v"
