@@ -124,6 +124,20 @@ $(eval $(call stage,hayle_gemm,9_route,$(TOP)/8_grt.odb,flow/hayle_gemm/route.tc
 $(eval $(call stage,hayle_gemm,10_final,$(TOP)/9_route.odb,flow/scripts/final.tcl))
 $(eval $(call stage,hayle_gemm,11_eco,$(TOP)/10_final.odb,flow/hayle_gemm/eco.tcl flow/hayle_gemm/eco_reports.tcl))
 
+# The top's hand-off abstract and timing views, from its ECO database and
+# parasitics, one corner a session.
+TOP_VIEWS = $(TOP)/views/hayle_gemm.lef $(TOP)/views/hayle_gemm_slow.lib \
+	$(TOP)/views/hayle_gemm_typical.lib $(TOP)/views/hayle_gemm_fast.lib
+
+$(TOP)/views.sum: $(TOP)/11_eco.odb flow/hayle_gemm/views.tcl flow/scripts/load.tcl constraints/hayle_gemm.sdc FORCE
+	$(fingerprint)
+
+$(TOP_VIEWS) &: $(TOP)/views.sum
+	@mkdir -p $(TOP)/views $(TOP)/logs
+	$(call STAGE_ENV,hayle_gemm) CORNER=slow $(OPENROAD) flow/hayle_gemm/views.tcl > $(TOP)/logs/12_views_slow.log 2>&1
+	$(call STAGE_ENV,hayle_gemm) CORNER=typical $(OPENROAD) flow/hayle_gemm/views.tcl > $(TOP)/logs/12_views_typical.log 2>&1
+	$(call STAGE_ENV,hayle_gemm) CORNER=fast $(OPENROAD) flow/hayle_gemm/views.tcl > $(TOP)/logs/12_views_fast.log 2>&1
+
 # ----------------------------------------------------------------------------
 # GDS (KLayout)
 # ----------------------------------------------------------------------------
@@ -194,7 +208,7 @@ stream-case:
 .PHONY: stream-case
 
 tile: $(TILE)/11_eco.gds $(TILE_VIEWS)
-top:  $(TOP)/11_eco.gds
+top:  $(TOP)/11_eco.gds $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -54,8 +54,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
+# SDC_VIEWS is set while the top's timing views are written, because the
+# timing model would otherwise count the driver into every arc of the clock.
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(SDC_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core_clock   [at_mean_arrival core_clk]

@@ -30,12 +30,13 @@ table.
 View       Levels                  Content
 =========  ======================  ============================================
 GDS        top, tile               layout. The top's GDS contains the tiles.
-LEF        top                     abstract with the M4 signal pins on the west
-                                   and east edges and the power pins on M9
+LEF        top                     abstract of the routed top, with the M4
+                                   signal pins on the west and east edges
 tile LEF   tile                    abstract used by the top, with the kept M6
                                    bands open
-Liberty    top, tile               timing models at SS and FF, the tile's with
-                                   its clock insertion delay
+Liberty    top, tile               timing models at SS, TT and FF, in mode
+                                   ``func`` for the top, each with its clock
+                                   insertion delay
 netlist    top, tile               Verilog. The top instantiates ``hayle_tile``.
 SPEF       top, tile               extracted parasitics of the routed design
 SDC        top, tile               constraints for the modes ``func`` and

@@ -46,7 +46,7 @@ otherwise.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained throughput (workload) | at least 63,000 weights per 1,000 cycles | 63,044 | tile-signoff-5 |
-| Throughput at K = 128, 1024, 4096, 4224 | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-5 |
+| Throughput at K = 128, 1024, 4096, 4224 (64, 8, 4 and 17 strips) | at least 63,000 | 63,015, 63,015, 63,015, 63,010 | tile-signoff-5 |
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
@@ -71,10 +71,11 @@ otherwise.
 | Top setup at SS, routed before its ECO | no violation | -14.5 ps, TNS -83.0 ps, hold -5.8 ps at SS, 29 router violations (miss) | top-route-14 |
 | Top sign-off after its ECO | every check passes | 22 pass, setup, clocks, DRC and IR included; hold, LVS (2 shorts), routing (29 violations), slews and size open (miss) | top-signoff-4 |
 | Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS at 15a9784, top SIGNOFF FAIL at c55e646 (two stale pending rows, five checks open), commits that differ only in the top's ECO script (miss) | tile-signoff-10, top-signoff-4 |
-| Top static IR drop at virus power | at most 1.8% | VDD 1.48%, VSS 1.17% | top-signoff-4 |
-| Top virus power | - | 165.0 mW (99.6 mW in top-signoff-2, not traced) | top-signoff-4 |
+| Top static IR drop at virus power | at most 1.8% | VDD 1.48%, VSS 1.17%, from power averaged over the whole workload run and not over its virus window, so below the virus figure (miss until a run with the window) | top-signoff-4 |
+| Top virus power | - | 165.0 mW over the whole workload run, not its virus window (99.6 mW in top-signoff-2, not traced) | top-signoff-4 |
 | Skew across the hierarchy | at most 100 ps | 84.2 ps at SS, 71.4 ps at FF | top-flat-4 |
-| Top timing after its ECO | no violation | setup +5.1 ps at SS and met at every corner; hold -21.8 ps at FF (12 endpoints), -0.7 ps at TT (1) (miss) | top-signoff-4 |
+| Top timing after its ECO | no violation | sign-off: setup +5.1 ps at SS and met at every corner, hold -21.8 ps at FF (12 endpoints), -0.7 ps at TT (1); flat timing of the same database: setup -4.6 ps at SS (TNS -8.5 ps, `m_res_tready` to the result unit's `out_data[1]`), so the 420 ps input budget of `m_res_tready` is not met (miss) | top-signoff-4, top-flat-4 |
+| Top hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | GDS, netlist, SPEF and SDC built; the LEF and the Liberty of three corners are built by `make top` and have not been built in any run yet (miss) | top-eco-7 |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in the last section of `runs/README.rst`.
@@ -119,7 +120,7 @@ the following table.
 | Target | Result |
 |---|---|
 | `make tile` | routed tile after its ECO (`11_eco`), GDS, abstract and timing views of three corners |
-| `make top` | top on the routed tile's views, through its ECO to GDS |
+| `make top` | top on the routed tile's views, through its ECO to GDS, with its abstract and timing views of three corners (`build/flow/hayle_gemm/views/`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the tile and then the top, then the own checks |
 | `make four-state`, `make four-state-case` | Icarus reset simulation and its bad case |
 | `make scan-shift-tile`, `make scan-shift-top`, `make scan-shift-case` | scan shift through every chain of the final netlists, and its bad cases |
