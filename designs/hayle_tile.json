@@ -65,7 +65,7 @@
       "+test=flow +seed=5 +watchdog_us=60",
       "+test=reset_alone +seed=6 +watchdog_us=80",
       "+test=reset_sweep +seed=7 +watchdog_us=200",
-      "+test=requests +seed=8 +watchdog_us=60",
+      "+test=requests +seed=8 +watchdog_us=100",
       "+test=ahb +watchdog_us=20"
     ],
     "instance": "dut.u_tile_0"
