@@ -37,7 +37,7 @@ hayle_tile,excepted_endpoints,0
 hayle_tile,exceptions,4
 hayle_tile,hold_slack_ns,0.00339
 hayle_tile,period_ns,0.9375
-hayle_tile,power_mw,8.19004
+hayle_tile,power_mw,8.25803
 hayle_tile,setup_slack_ns,0.020128
 hayle_tile,synth_cells,27811
 hayle_tile,timed_endpoints,17770

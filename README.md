@@ -60,8 +60,8 @@ otherwise.
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
 | Tile slew, capacitance, fanout | kit limits | no violation | tile-signoff-5 |
 | Tile DRC, LVS, routing | clean | DRC and LVS pass, routing check passes (198 router markers on double-spacing clock nets, not judged) | tile-signoff-5 |
-| Tile static IR drop at virus power | at most 0.6% | VDD 0.406%, VSS 0.420% | tile-signoff-7 to tile-signoff-10 |
-| Tile virus power | - | 8.19 mW | tile-signoff-5 |
+| Tile static IR drop at virus power | at most 0.6% | VDD 0.415%, VSS 0.429%, over the workload's virus window | tile-signoff-12 |
+| Tile virus power | - | 8.26 mW over the workload's virus window (124.2 to 16,203.3 ns of its 16,696.4) | tile-signoff-12 |
 | Tile outline and utilization | near square at 56% | 78.6 x 86.4 um (1.099), 62.8% routed | tile-signoff-5 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
