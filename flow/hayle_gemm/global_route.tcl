@@ -137,6 +137,16 @@ proc split_clock_leaves {slew_limit span_limit} {
 # ============================================================================
 # Slew and hold after the last balancing
 # ============================================================================
+# ---- parasitics without stale nets
+# After the leaf splits and balancing, an estimate on global-route
+# parasitics alone leaves nets marked as changed, and repair_design then
+# stops with EST-0104 (run top-grt-7). An estimate on placement first
+# clears them (probe on top-grt-7's clock-tree database).
+proc fresh_parasitics {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 # ---- slew on fresh parasitics
 # The setup repair removes buffers (187 in run top-grt-6), and the second
 # slew repair then reads the merged nets before they are routed again: 44
@@ -145,7 +155,7 @@ proc split_clock_leaves {slew_limit span_limit} {
 # end in a trial on that database (top-hold-1), the repair with a 20%
 # margin left none, with setup unchanged.
 proc repair_slew_again {} {
-    estimate_parasitics -global_routing
+    fresh_parasitics
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     detailed_placement
@@ -211,7 +221,7 @@ proc repair_hold_in_batch {margin rounds} {
     unset_dont_use $cells
     set total 0
     for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -global_routing
+        fresh_parasitics
         set ends [hold_endpoints $margin]
         if {[llength $ends] == 0} break
         global_route -start_incremental
@@ -243,7 +253,7 @@ proc repair_hold_in_batch {margin rounds} {
         if {$added == 0} break
     }
     set_dont_use $cells
-    estimate_parasitics -global_routing
+    fresh_parasitics
     puts "$total delay cells for hold at global route"
 }
 
