@@ -12,27 +12,25 @@ SS, 0.63 V, 100 C.
 
 ![Routed tile with its decaps after its ECO (run tile-signoff-5), 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-signoff-5.png)
 
-The design is not signed off. The tile, rebuilt with decaps under its
-control pins, has been routed to GDS after its ECO, and its whole sign-off
-run ends SIGNOFF PASS, IR drop included (0.420% against 0.6% under the
-top's straps, run tile-signoff-10). The top has been routed and taken
-through its ECO, which swaps only the threshold voltage of cells and so
-routes nothing again, to GDS by `make` (run top-eco-7). Its sign-off run
-on that database passed 22 checks, among them setup at every corner,
-clocks with port skew, DRC on the windows its deck drew, IR drop (1.48% on
-VDD against 1.8%), power, mutants and levels (run top-signoff-4). Hold
-misses by 21.8 ps at FF at 12 endpoints and by 0.7 ps at TT at one, and
-routing, LVS, slews and size stay open. The routing and LVS misses are the
-router's M3 shorts inside the M5 strap pairs, where the rail stacks left
-no M3 track, and the worst slew is a long net left by the setup repair.
-Flat timing reads skew across the hierarchy within its limit (84.2 ps at
-SS, 71.4 ps at FF, run top-flat-4). Narrower rail stacks and a slew and
-hold repair at the end of global route are committed, after trials on
-earlier databases (runs top-pdn-1, top-hold-2), and have not yet been
-rebuilt and routed.
+The design is not signed off. The control unit changed at commit c128d90
+for three faults of resets meeting the exchanges between the clocks
+(design review rows D2, D3 and D7), so the top has no routed database of
+the current RTL yet. Its rebuild reached global route, with hold met
+(+13.0 ps) after the delay-cell repair and setup 23.7 ps short at SS
+(run top-grt-8), and was stopped there. The tile, whose RTL did not
+change, was rebuilt on a new machine, and its whole sign-off run ends
+SIGNOFF PASS with power and IR drop over the virus window (0.429% against
+0.6%, run tile-signoff-12). The last routed top (top-eco-7, on the RTL
+before c128d90) passed 22 sign-off checks (run top-signoff-4), with hold,
+LVS, routing, slews and size open, and its flat timing missed setup by
+4.6 ps (run top-flat-4). The top's mutants bar now misses, 24 of 30 (run
+mut-1), because the sign-off's proof cuts the reset synchronizer cells;
+this stands as a `tool:` row in `signoff/pending`, and no own check
+stands in for it yet.
 
-RTL freeze is declared at commit 5704bdf, the last change to `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze was declared at commit 5704bdf. The control unit changed after
+it at commit c128d90, for the faults above, found in simulation at the
+ports.
 
 ![Routed top after its ECO (run top-eco-7), 320 x 280 um, metals M3 to M9 from its GDS](runs/top-eco-7.png)
 
@@ -50,7 +48,7 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | passes, 20 of 20 in control; 25 of 30 in CI beside a route, where one proof does not end in its CPU limit (miss there) | mutants-10, top-signoff-4, ci-21 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 24 of 30 since c128d90, pending as a `tool:` row (miss); tile 27 of 30, 18 of 20 | mut-1, tile-signoff-12 |
 | Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
 | Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, after its ECO | tile-signoff-5, top-flat-4 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
