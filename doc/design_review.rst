@@ -57,11 +57,12 @@ yet in the interface specification or the RTL.
 |      | seeded the accumulator. Passes before the last |          |                                            | against the model              |
 |      | seeded a stale sum.                            |          |                                            |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R3   | A reset of one domain left the other half of   | high     | Each reset is synchronized into the other  | ``test=reset_alone``,          |
-|      | each handshake set. A core reset after an odd  |          | domain, and both halves of every handshake | ``test=reset_alone``,          |
-|      | number of starts gave a phantom start with old |          | clear while either is asserted. The core   | ``test=reset_alone``           |
-|      | configuration, and a fabric reset raised DONE  |          | shows as in reset, the layer ends as       |                                |
-|      | while a layer ran.                             |          | aborted and START is refused.              |                                |
+| R3   | A reset of one domain left the other half of   | high     | Each reset is synchronized into the other  | ``test=reset_alone``           |
+|      | each handshake set. A core reset after an odd  |          | domain. The end handshakes clear while     |                                |
+|      | number of starts gave a phantom start with old |          | either reset is asserted, and the start    |                                |
+|      | configuration, and a fabric reset raised DONE  |          | handshakes while the core reset is (row    |                                |
+|      | while a layer ran.                             |          | D2). The core shows as in reset, the layer |                                |
+|      |                                                |          | ends as aborted and START is refused.      |                                |
 +------+------------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | R4   | Ready and valid were plain flip-flops with a   | high     | The synchronizers assert asynchronously    | ``test=reset_alone`` (no beat  |
 |      | synchronous reset, so up to three beats were   |          | and gate the stream handshakes, and        | accepted once the logic is in  |
