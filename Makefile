@@ -303,6 +303,18 @@ four-state-case:
 
 .PHONY: four-state four-state-case
 
+# Formal proof that the BIST start pulse without its core reset, mutant 16
+# of the sign-off draw, changes no output of the control unit and the BIST.
+# The self-test first refutes a mutant whose IRQ_ENABLE keeps its value
+# through a fabric reset. It stays out of CI.
+MUTANT_PROOF = python3 scripts/mutant_proof.py
+
+mutant-proof:
+	$(MUTANT_PROOF) --self-test
+	$(MUTANT_PROOF) --mutant 16
+
+.PHONY: mutant-proof
+
 # Scan shift through every chain of the final netlists. The top's run keeps
 # only the logic that drives the shift, and SCAN_FULL=--full takes it all.
 $(BUILD)/%/11_eco.v: $(BUILD)/%/11_eco.odb ;
@@ -362,7 +374,7 @@ flat-timing:
 	done; done
 
 own-checks: four-state four-state-case scan-shift-tile scan-shift-top scan-shift-case \
-	check-targets-tile check-targets-top check-targets-case flat-timing
+	check-targets-tile check-targets-top check-targets-case flat-timing mutant-proof
 
 .PHONY: check-targets-tile check-targets-top check-targets-case flat-timing
 

@@ -6,9 +6,10 @@
 # its wires: the buffer ECO of run top-eco-5 took 62 minutes for its first
 # iteration and would have taken as long as the full route. This ECO only
 # changes the threshold voltage of cells, whose R, L and SL variants share
-# one layout, so every wire stays as routed. Hold misses take slower
-# variants on their paths and setup misses faster ones, and a swap stands
-# only where the other check keeps its margin.
+# one layout, so every wire stays as routed. Drivers over the slew limit
+# and clock buffers of late port registers take faster variants, hold
+# misses slower variants on their paths and setup misses faster ones, and
+# a swap stands only where the other check keeps its margin.
 suppress_message STA 1212
 source flow/scripts/load.tcl
 
@@ -231,6 +232,187 @@ proc try_swap {inst_name step pin kind guard guard_margin} {
     return 0
 }
 
+# ---- slew: faster drivers of the nets over the limit
+# Up-sizing would move pins and need a new route, so a driver over the
+# limit only takes a faster variant, which stands where its slew falls and
+# its outputs keep the hold margin.
+proc slew_drivers {corner} {
+    global reports
+    set file $reports/11_eco_slew.txt
+    report_check_types -max_slew -corner $corner -violators > $file
+    set drivers {}
+    set listed 0
+    set read 0
+    set text [exec cat $file]
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)" $line]} {
+            incr listed
+        }
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] != 1} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+        incr read
+    }
+    if {$read != $listed} {
+        error "read $read of $listed slew pins from $file"
+    }
+    return [lsort -unique $drivers]
+}
+
+proc try_slew_swap {inst_name} {
+    global swaps hold_margin
+    set inst [db_inst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set master [$inst getMaster]
+    set other [neighbour_variant $master 1]
+    if {$other eq ""} {
+        return 0
+    }
+    set slew_before [driven_slew $inst_name]
+    set hold_before [output_slack $inst_name min]
+    set cell [get_cells $inst_name]
+    if {![replace_cell $cell [$other getName]]} {
+        return 0
+    }
+    set hold_after [output_slack $inst_name min]
+    set floor [expr {$hold_before eq "" ? $hold_margin : min($hold_margin, $hold_before)}]
+    if {[driven_slew $inst_name] < $slew_before && ($hold_after eq "" || $hold_after >= $floor)} {
+        incr swaps
+        return 1
+    }
+    replace_cell $cell [$master getName]
+    return 0
+}
+
+foreach corner {slow fast} {
+    set drivers [slew_drivers $corner]
+    set before $swaps
+    foreach inst $drivers {
+        while {[try_slew_swap $inst]} {}
+    }
+    puts "slew at $corner: [llength $drivers] drivers over the limit, [expr {$swaps - $before}] swaps"
+}
+
+# ---- port skew: clock leaves of the port registers
+# Sign-off holds the registers on port paths within 5% of the period of
+# the clock's mean arrival at every corner. The late ones share a few leaf
+# buffers of the core clock, whose faster variant takes them back inside.
+# The hold and setup passes below then repair what the shift costs.
+set skew_limit [expr {0.04 * 937.5}]
+
+# Ports of the functional mode only. The path ends are read before any
+# other query, which would free them.
+proc port_register_leaves {} {
+    set registers {}
+    set inputs  {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[regexp {^(scan_|test_mode|core_rst_n|fabric_rst_n|core_clk|fabric_clk)} $name]} continue
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    foreach {side ports} [list from $inputs to $outputs] {
+        set paths [find_timing_paths -$side $ports -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set end [expr {$side eq "from" ? "endpoint" : "startpoint"}]
+        foreach path_end $paths {
+            lappend registers [get_full_name [get_property $path_end $end]]
+        }
+    }
+    set leaves {}
+    foreach name [lsort -unique $registers] {
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $cell] != 1} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin] != 1 || [get_full_name [get_property $clock_pin clocks]] ne "core_clk"} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+        dict set leaves [get_full_name [get_cells -of_objects $driver]] [get_full_name $clock_pin] 1
+    }
+    return $leaves
+}
+
+# Worst offset of the pins from the clock's mean arrival, in ps, signed.
+proc worst_offset {pins means} {
+    sta::worst_slack_cmd max
+    set worst 0.0
+    foreach name $pins {
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk] {
+            set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+        }
+    }
+    return $worst
+}
+
+# Faster or slower variants of one clock buffer while they bring the
+# port registers below it closer to the mean. Returns the offset left.
+proc shift_clock_buffer {buffer pins means} {
+    global swaps skew_limit
+    set offset [worst_offset $pins $means]
+    while {abs($offset) > $skew_limit} {
+        set inst [db_inst $buffer]
+        set master [$inst getMaster]
+        set other [neighbour_variant $master [expr {$offset > 0 ? 1 : -1}]]
+        if {$other eq ""} break
+        replace_cell [get_cells $buffer] [$other getName]
+        set moved [worst_offset $pins $means]
+        if {abs($moved) >= abs($offset)} {
+            replace_cell [get_cells $buffer] [$master getName]
+            break
+        }
+        puts [format "port skew: %s to %s, %.1f to %.1f ps" $buffer [$other getName] $offset $moved]
+        incr swaps
+        set offset $moved
+    }
+    return $offset
+}
+
+# Leaves first, then the buffers that drive the leaves still outside.
+proc balance_port_registers {} {
+    global swaps skew_limit
+    lassign [::clock_arrival::measure core_clk] clock registers means
+    set leaves [port_register_leaves]
+    set before $swaps
+
+    set parents {}
+    dict for {leaf pins} $leaves {
+        set offset [shift_clock_buffer $leaf [dict keys $pins] $means]
+        if {abs($offset) <= $skew_limit} continue
+        set input [get_pins -of_objects [get_cells $leaf] -filter "direction==input"]
+        set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+        dict set parents [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    foreach parent [dict keys $parents] {
+        set pins {}
+        dict for {leaf leaf_pins} $leaves {
+            set input [get_pins -of_objects [get_cells $leaf] -filter "direction==input"]
+            set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+            if {[get_full_name [get_cells -of_objects $driver]] eq $parent} {
+                lappend pins {*}[dict keys $leaf_pins]
+            }
+        }
+        shift_clock_buffer $parent $pins $means
+    }
+    puts "port skew: [dict size $leaves] clock leaves of port registers, [expr {$swaps - $before}] swaps"
+}
+balance_port_registers
+set slew_swaps $swaps
+
 # ---- hold: slower cells on the short paths
 set hold_swaps 0
 foreach corner {fast slow} {
@@ -247,7 +429,7 @@ foreach corner {fast slow} {
         if {$swaps == $before} break
     }
 }
-set hold_swaps $swaps
+set hold_swaps [expr {$swaps - $slew_swaps}]
 
 # ---- setup: faster cells on the long paths, within the SLVT share
 lassign [slvt_share] slvt total
@@ -271,7 +453,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     puts "setup at slow, pass $pass: [llength $ends] endpoints under $setup_margin ps, [expr {$swaps - $before}] swaps"
     if {$swaps == $before} break
 }
-puts "[expr {$swaps - $hold_swaps}] setup swaps and $hold_swaps hold swaps, SLVT [format %.1f [expr {100.0 * $slvt / $total}]]% of $total cells"
+puts "$slew_swaps slew and port-skew swaps, [expr {$swaps - $hold_swaps - $slew_swaps}] setup swaps and $hold_swaps hold swaps, SLVT [format %.1f [expr {100.0 * $slvt / $total}]]% of $total cells"
 
 # ============================================================================
 # Hand-off files

@@ -23,6 +23,8 @@ write_timing_model -library_name hayle_gemm_$corner -cell_name hayle_gemm \
     $views/hayle_gemm_$corner.lib
 
 # ---- abstract
+# Every layer that the top uses is written as one obstruction around the
+# pins: with each shape kept, the LEF held 3 million rectangles (131 MB).
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_factor 0 $views/hayle_gemm.lef
+    write_abstract_lef -bloat_occupied_layers $views/hayle_gemm.lef
 }
