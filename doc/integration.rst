@@ -32,6 +32,7 @@ View       Levels                  Content
 GDS        top, tile               layout. The top's GDS contains the tiles.
 LEF        top                     abstract of the routed top, with the M4
                                    signal pins on the west and east edges
+                                   and each used layer obstructed whole
 tile LEF   tile                    abstract used by the top, with the kept M6
                                    bands open
 Liberty    top, tile               timing models at SS, TT and FF, in mode

@@ -12,27 +12,33 @@ SS, 0.63 V, 100 C.
 
 ![Routed tile with its decaps after its ECO (run tile-signoff-5), 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-signoff-5.png)
 
-The design is not signed off. The control unit changed at commit c128d90
-for three faults of resets meeting the exchanges between the clocks
-(design review rows D2, D3 and D7), so the top has no routed database of
-the current RTL yet. Its rebuild reached global route, with hold met
-(+13.0 ps) after the delay-cell repair and setup 23.7 ps short at SS
-(run top-grt-8), and was stopped there. The tile, whose RTL did not
-change, was rebuilt on a new machine, and its whole sign-off run ends
-SIGNOFF PASS with power and IR drop over the virus window (0.429% against
-0.6%, run tile-signoff-12). The last routed top (top-eco-7, on the RTL
-before c128d90) passed 22 sign-off checks (run top-signoff-4), with hold,
-LVS, routing, slews and size open, and its flat timing missed setup by
-4.6 ps (run top-flat-4). The top's mutants bar now misses, 24 of 30 (run
-mut-1), because the sign-off's proof cuts the reset synchronizer cells;
-this stands as a `tool:` row in `signoff/pending`, and no own check
-stands in for it yet.
+The design is not signed off. Both levels of the current RTL are laid
+out to GDS. The tile's sign-off run at commit 9ff1694 ends SIGNOFF PASS
+(run tile-signoff-14). The top's run at ee02177, which changes only the
+pending list, on its ECO database top-eco-9 (run top-signoff-7) passes 24 checks, electrical, clocks, DRC, IR drop
+and power included, and leaves five open, each listed in
+`signoff/pending`:
+
+- Setup and recovery from the `core_rst_n` pin miss by up to 133.9 ps at
+  SS. The SDC counts the pin's one-period bound from the core clock's mean
+  arrival. The fix is in the SDC and takes a new layout.
+- Two router shorts to VSS on M3 fail LVS. With two M3 spacing and eight
+  M4 spacing violations, they leave 12 routing violations.
+- The top has 55,239 cells, buffers and ties aside, against 48,000.
+- The mutants bar misses at 24 of 30 against 26. Mutant 16 is shown
+  equivalent by the project's own proof (`make mutant-proof`), so the bar
+  stands at 25.
+
+Flat timing of the same database misses setup by 15.1 ps at SS on port
+paths, besides the reset pin. It also misses skew across the hierarchy,
+at 114.0 ps against 100 ps (run top-flat-5).
 
 RTL freeze was declared at commit 5704bdf. The control unit changed after
-it at commit c128d90, for the faults above, found in simulation at the
-ports.
+it at commit c128d90, for three faults of resets meeting the exchanges
+between the clocks (design review rows D2, D3 and D7), found in
+simulation at the ports.
 
-![Routed top after its ECO (run top-eco-7), 320 x 280 um, metals M3 to M9 from its GDS](runs/top-eco-7.png)
+![Routed top after its ECO (run top-eco-9), 320 x 280 um, metals M3 to M9 from its GDS](runs/top-eco-9.png)
 
 ## Targets and results
 
@@ -48,11 +54,11 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 24 of 30 since c128d90, pending as a `tool:` row (miss); tile 27 of 30, 18 of 20 | mut-1, tile-signoff-12 |
-| Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-bench-5 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, after its ECO | tile-signoff-5, top-flat-4 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 24 of 30, 25 with mutant 16 under the own proof (miss); tile 27 of 30, 18 of 20 | top-signoff-7, mut-proof-1, tile-signoff-14 |
+| Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-flat-5 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, after its ECO | tile-signoff-5, top-flat-5 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
-| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 60,924 after synthesis, 54,839 routed, buffers and ties aside (miss) | top-route-4, top-signoff-3 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 61,278 after synthesis, 55,239 routed, buffers and ties aside (miss) | top-signoff-7 |
 | Tile setup and hold, SS and FF, routed | no violation | setup +20.1 ps at SS, hold +3.4 ps at FF | tile-signoff-5 |
 | Tile clock skew | at most 80 ps | 31.5 ps at SS, 28.2 ps at FF | tile-signoff-5 |
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
@@ -63,17 +69,17 @@ otherwise.
 | Tile outline and utilization | near square at 56% | 78.6 x 86.4 um (1.099), 62.8% routed | tile-signoff-5 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.2% routed, top 15.9% after its ECO | tile-signoff-5, top-flat-4 |
+| SLVT share | at most 25% of cells | tile 17.2% routed, top 16.2% after its ECO | tile-signoff-5, top-flat-5 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
-| Top setup (SS) and hold (FF) at global route, after repair | no violation | setup -1.4 ps, hold -41.2 ps (hold repaired at the clock-tree stage only), 0 overflow (miss) | top-grt-6 |
-| Top setup at SS, routed before its ECO | no violation | -14.5 ps, TNS -83.0 ps, hold -5.8 ps at SS, 29 router violations (miss) | top-route-14 |
-| Top sign-off after its ECO | every check passes | 22 pass, setup, clocks, DRC and IR included; hold, LVS (2 shorts), routing (29 violations), slews and size open (miss) | top-signoff-4 |
-| Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS at 15a9784, top SIGNOFF FAIL at c55e646 (two stale pending rows, five checks open), commits that differ only in the top's ECO script (miss) | tile-signoff-10, top-signoff-4 |
-| Top static IR drop at virus power | at most 1.8% | VDD 1.48%, VSS 1.17%, from power averaged over the whole workload run and not over its virus window, so below the virus figure (miss until a run with the window) | top-signoff-4 |
-| Top virus power | - | 165.0 mW over the whole workload run, not its virus window (99.6 mW in top-signoff-2, not traced) | top-signoff-4 |
-| Skew across the hierarchy | at most 100 ps | 84.2 ps at SS, 71.4 ps at FF | top-flat-4 |
-| Top timing after its ECO | no violation | sign-off: setup +5.1 ps at SS and met at every corner, hold -21.8 ps at FF (12 endpoints), -0.7 ps at TT (1); flat timing of the same database: setup -4.6 ps at SS (TNS -8.5 ps, `m_res_tready` to the result unit's `out_data[1]`), so the 420 ps input budget of `m_res_tready` is not met (miss) | top-signoff-4, top-flat-4 |
-| Top hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | GDS, netlist, SPEF and SDC built; the LEF and the Liberty of three corners are built by `make top` and have not been built in any run yet (miss) | top-eco-7 |
+| Top setup (SS) and hold (FF) at global route, after repair | no violation | setup -23.7 ps, hold +13.0 ps, 0 overflow (miss) | top-grt-8 |
+| Top setup at SS, routed before its ECO | no violation | -40.1 ps, TNS -689.1 ps, hold +21.9 ps, 13 router violations (miss) | top-route-15 |
+| Top sign-off after its ECO | every check passes | 24 pass, electrical, clocks, DRC and IR included; slack (reset pin), LVS (2 shorts), routing (12 violations), size and mutants open (miss) | top-signoff-7 |
+| Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS at 9ff1694, top SIGNOFF OPEN at ee02177, commits that differ only in the pending list (miss) | tile-signoff-14, top-signoff-7 |
+| Top static IR drop at virus power | at most 1.8% | VDD 1.58%, VSS 1.55%, over the workload's virus window (estimate, with the macros' power as stated) | top-signoff-7 |
+| Top virus power | - | 166.2 mW over the workload's virus window, 139.4 mW of it in the tiles and SRAMs as their views and settings state (estimate) | top-signoff-7 |
+| Skew across the hierarchy | at most 100 ps | 114.0 ps at SS (miss) | top-flat-5 |
+| Top timing after its ECO | no violation | sign-off: setup -128.7 ps and recovery -133.9 ps at SS from `core_rst_n` only, every other path met, hold met at every corner; flat timing of the same database: setup -15.1 ps at SS on the port path from `s_param_tdata[110]`, besides the reset pin (miss) | top-signoff-7, top-flat-5 |
+| Top hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make top` from the ECO database | top-eco-9 |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in the last section of `runs/README.rst`.
@@ -96,8 +102,9 @@ are listed in the last section of `runs/README.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Icarus Verilog and KLayout with its Python module (for the
-layout pictures, with `PYTHON_EXE` or the system `klayout`). Only the
+Verilator, Icarus Verilog, SBY with ABC (for `make mutant-proof`) and
+KLayout with its Python module (for the layout pictures, with
+`PYTHON_EXE` or the system `klayout`). Only the
 ASAP7 platform as installed is used.
 
 ## Commands
@@ -121,6 +128,7 @@ the following table.
 | `make top` | top on the routed tile's views, through its ECO to GDS, with its abstract and timing views of three corners (`build/flow/hayle_gemm/views/`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the tile and then the top, then the own checks |
 | `make four-state`, `make four-state-case` | Icarus reset simulation and its bad case |
+| `make mutant-proof` | SBY proof that mutant 16 of the top's draw changes no output of the control unit and BIST, after its self-test on a mutant that must be refuted (needs SBY) |
 | `make scan-shift-tile`, `make scan-shift-top`, `make scan-shift-case` | scan shift through every chain of the final netlists, and its bad cases |
 | `make check-targets-tile`, `make check-targets-top` | SLVT share, outline, utilization, channels, die height and tile skew on the final layouts |
 | `make stream-case` | the top's GDS stream script (`scripts/stream_gds.py`) on a macro drawn as in the library and on one drawn otherwise |
@@ -131,7 +139,7 @@ The sign-off command does not limit clock-path slew through the SDC here
 (no `set_max_transition -clock_path`), so no clock-slew script of the
 project's own is needed. Flat timing across the hierarchy
 (`scripts/flat_timing.tcl`) reads the final netlists and parasitics of both
-levels' sign-off runs (last run: top-flat-4, on the top's ECO database).
+levels' sign-off runs (last run: top-flat-5, on the top's ECO database).
 
 `build/` holds every result and may be a link to a cache folder. A stage is
 redone when the content of one of its inputs changes. Stages run pinned to
