@@ -30,8 +30,9 @@ and power included, and leaves five open, each listed in
   stands at 25.
 
 Flat timing of the same database misses setup by 15.1 ps at SS on port
-paths, besides the reset pin. It also misses skew across the hierarchy,
-at 114.0 ps against 100 ps (run top-flat-5).
+paths, besides the reset pin, and hold by 1.5 ps at FF on one path into a
+tile. It also misses skew across the hierarchy, at 114.0 ps against
+100 ps (run top-flat-5).
 
 RTL freeze was declared at commit 5704bdf. The control unit changed after
 it at commit c128d90, for three faults of resets meeting the exchanges
