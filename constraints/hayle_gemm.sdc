@@ -156,16 +156,70 @@ set reset_pins [get_ports {core_rst_n fabric_rst_n}]
 
 # Each reset pin is timed from its own clock, so that the registers that it
 # reaches through the test bypass stay constrained endpoints in shift mode.
-set_input_delay {*}$core_clock   0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_clock 0 [get_ports fabric_rst_n]
+# The pins take the clock's ideal edge, with no reference pin: the bound
+# below ignores clock latency at capture, so it counts from the pin itself
+# only where the launch does too.
+set_input_delay -clock core_clk   0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 
 # The reset pins are asynchronous and reach only the reset synchronizers, or
-# every register through the test bypass, so their delay is bounded to one
-# core period instead of being timed against a clock. The flow leaves
-# test_mode free, and there the bypass paths, which act only in test mode,
-# are bounded by the shift period.
-set reset_bound [expr {$sdc_mode eq "flow" ? 10000.0 : $core_period}]
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_pins
+# every register through the test bypass, so their own delay is bounded to
+# one period of the mode's core clock instead of being timed against a
+# clock: 937.5 ps in func, where test_mode holds every bypass off, and the
+# 10 ns shift period in shift.
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
+
+# The first cells that a reset pin reaches past buffers: the asynchronous
+# flops of its synchronizers and the test bypass gate of each synchronizer
+# and copy. Anything else is an error, since the bounds below rest on it.
+proc reset_loads {port} {
+    set loads {}
+    set nets [get_nets [get_full_name $port]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {[string match BUF* $master] || [string match HB* $master]} {
+                    set driven [get_pins -of_objects $cell -filter "direction == output"]
+                    lappend next {*}[get_nets -quiet -of_objects $driven]
+                } elseif {![string match *reset* [get_full_name $cell]]} {
+                    error "reset pin [get_full_name $port] reaches [get_full_name $pin] ($master) outside the reset synchronizers and copies"
+                } else {
+                    lappend loads $pin
+                }
+            }
+        }
+        set nets $next
+    }
+    return $loads
+}
+
+if {$sdc_mode eq "flow"} {
+    # The flow leaves test_mode free, which opens every bypass. In func,
+    # where test_mode holds the bypasses off, the pin's path ends at each
+    # bypass input, which the timer then takes as an endpoint under the
+    # bound above. The flow bounds those legs alike: a path delay to an
+    # inner pin ends the path there, so the bypass paths of shift mode are
+    # not timed whole in the flow. Each of their two legs is held to one
+    # core period, the one above and the rest from the bypass gate's output
+    # as timed from the reset copy's flop, so each such path stays within
+    # two core periods, well inside the 10 ns that shift mode allows it.
+    set bypass_inputs {}
+    foreach port $reset_pins {
+        foreach pin [reset_loads $port] {
+            set cell [get_cells -of_objects $pin]
+            if {![string match DFFASRHQN* [get_property $cell ref_name]]} {
+                lappend bypass_inputs $pin
+            }
+        }
+    }
+    if {![llength $bypass_inputs]} {
+        error "no test bypass found behind the reset pins"
+    }
+    set_max_delay $core_period -ignore_clock_latency -from $reset_pins -to $bypass_inputs
+}
 
 # Assertion is asynchronous and release is retimed, so there is no hold
 # relation to the clocks.
