@@ -118,11 +118,12 @@ $(eval $(call stage,hayle_gemm,3_floorplan,$(TOP)/2_scan.odb,flow/hayle_gemm/flo
 $(eval $(call stage,hayle_gemm,4_pdn,$(TOP)/3_floorplan.odb,flow/hayle_gemm/pdn.tcl))
 $(eval $(call stage,hayle_gemm,5_global_place,$(TOP)/4_pdn.odb,flow/hayle_gemm/global_place.tcl flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call stage,hayle_gemm,6_place,$(TOP)/5_global_place.odb,flow/scripts/place.tcl flow/scripts/port_buffers.tcl))
-$(eval $(call stage,hayle_gemm,7_cts,$(TOP)/6_place.odb,flow/scripts/cts.tcl flow/hayle_gemm/clock.tcl flow/hayle_gemm/balance.tcl flow/hayle_gemm/hold_cells.tcl))
-$(eval $(call stage,hayle_gemm,8_grt,$(TOP)/7_cts.odb,flow/hayle_gemm/global_route.tcl flow/hayle_gemm/balance.tcl flow/scripts/global_route.tcl))
+TILE_CLOCK = flow/hayle_gemm/tile_clock.tcl flow/hayle_gemm/tile_arrivals.tcl $(TILE)/11_eco.v $(TILE)/11_eco.spef
+$(eval $(call stage,hayle_gemm,7_cts,$(TOP)/6_place.odb,flow/scripts/cts.tcl flow/hayle_gemm/clock.tcl flow/hayle_gemm/balance.tcl flow/hayle_gemm/hold_cells.tcl $(TILE_CLOCK)))
+$(eval $(call stage,hayle_gemm,8_grt,$(TOP)/7_cts.odb,flow/hayle_gemm/global_route.tcl flow/hayle_gemm/balance.tcl flow/scripts/global_route.tcl $(TILE_CLOCK)))
 $(eval $(call stage,hayle_gemm,9_route,$(TOP)/8_grt.odb,flow/hayle_gemm/route.tcl flow/hayle_gemm/route_cap.tcl flow/scripts/route.tcl))
 $(eval $(call stage,hayle_gemm,10_final,$(TOP)/9_route.odb,flow/scripts/final.tcl))
-$(eval $(call stage,hayle_gemm,11_eco,$(TOP)/10_final.odb,flow/hayle_gemm/eco.tcl flow/hayle_gemm/eco_reports.tcl))
+$(eval $(call stage,hayle_gemm,11_eco,$(TOP)/10_final.odb,flow/hayle_gemm/eco.tcl flow/hayle_gemm/eco_reports.tcl $(TILE_CLOCK)))
 
 # The top's hand-off abstract and timing views, from its ECO database and
 # parasitics, one corner a session.
@@ -318,6 +319,7 @@ mutant-proof:
 # Scan shift through every chain of the final netlists. The top's run keeps
 # only the logic that drives the shift, and SCAN_FULL=--full takes it all.
 $(BUILD)/%/11_eco.v: $(BUILD)/%/11_eco.odb ;
+$(BUILD)/%/11_eco.spef: $(BUILD)/%/11_eco.odb ;
 
 SCAN_TILE_NETLIST ?= $(TILE)/11_eco.v
 SCAN_TOP_NETLIST  ?= $(TOP)/11_eco.v

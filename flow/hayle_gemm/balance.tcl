@@ -13,8 +13,9 @@
 # the port budgets count. A group is the registers behind one outermost
 # clock gate (moved at the gate's CLK pin), the other registers on one leaf
 # buffer (moved at the buffer's input), or one tile, whose flip-flops come
-# at its clock pin's arrival plus the insertion delay of its timing view
-# (moved at its clk pin, with buffers just outside the tile's pin edge).
+# at its clock pin's arrival plus their mean arrival behind the pin in the
+# routed tile (moved at its clk pin, with buffers just outside the tile's
+# pin edge).
 
 # ============================================================================
 # Balancing after the tree
@@ -78,22 +79,7 @@ proc delay_clock_pin {iterm count tag} {
     }
 }
 
-# ---- insertion delay of the tile from its slow view
-proc tile_insertion {} {
-    global tile_views
-    set view [open $tile_views/hayle_tile_slow.lib]
-    set text [read $view]
-    close $view
-    set insertion {}
-    foreach {match kind values} [regexp -all -inline \
-            {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
-        lappend insertion $values
-    }
-    if {[llength $insertion] != 2} {
-        error "no clock-tree path in the tile's slow view"
-    }
-    return [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
-}
+source flow/hayle_gemm/tile_clock.tcl
 
 # ---- groups of sinks and their mean arrivals at SS
 # Returns {clock {group {pin_iterm mean count}}}. A register behind a clock
@@ -103,7 +89,7 @@ proc tile_insertion {} {
 # a leaf at the far end of a 91 um net that fed 14 leaf buffers clocked the
 # parameter skid buffer's capture registers at 410 ps, against a mean of
 # 335 ps, and their input paths missed hold by 64.6 ps after repair.
-proc clock_groups {insertion} {
+proc clock_groups {tile_table} {
     set block [ord::get_db_block]
     set keys {}
     set sums {}
@@ -130,6 +116,7 @@ proc clock_groups {insertion} {
         set iterm [$inst findITerm clk]
         set pin [get_pins [$inst getName]/clk]
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set insertion [lindex [tile_offsets $tile_table $pin] 1]
         dict for {clock corners} $arrival {
             set time [expr {[sta::time_sta_ui [dict get $corners slow]] + $insertion}]
             dict set sums $clock [$inst getName] [list $iterm $time 1]
@@ -299,7 +286,7 @@ proc reparent_leaf {iterm drivers} {
 # stage balances again with a prefix for its buffers' names and a command
 # that routes the changed nets and estimates their parasitics anew.
 proc balance_level {{prefix ""} {refresh {estimate_parasitics -placement}}} {
-    set insertion [tile_insertion]
+    set tile_table [tile_arrival_table]
     set tolerance 12.0
     set step 22.0
     set moves {}
@@ -308,7 +295,7 @@ proc balance_level {{prefix ""} {refresh {estimate_parasitics -placement}}} {
         set advanced 0
         set report {}
         set drivers [branch_drivers]
-        dict for {clock entries} [clock_groups $insertion] {
+        dict for {clock entries} [clock_groups $tile_table] {
             # The target is the mean over the clock's registers, from which
             # the port budgets count; the tiles are matched to it too.
             set sum 0.0
@@ -335,6 +322,13 @@ proc balance_level {{prefix ""} {refresh {estimate_parasitics -placement}}} {
                 set limit [expr {$round < 4 ? $tolerance : 2 * $tolerance}]
                 if {[string match "leaf *" $key]} {
                     set limit [expr {2 * $tolerance}]
+                }
+                # The tiles hold 70% of the hierarchy's registers, so their
+                # offsets move the mean from which flat timing counts the
+                # port budgets. On top-eco-9 the tiles came 21.6 ps after
+                # the top's registers and took 15.5 ps from those budgets.
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set limit $tolerance
                 }
                 if {$deficit <= -$limit} {
                     incr late

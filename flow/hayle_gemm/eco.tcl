@@ -201,10 +201,21 @@ proc db_inst {name} {
     return [sta::sta_to_db_inst $cell]
 }
 
+# A cell whose output is a clock, such as a clock gate that ends a gating
+# check, moves every register below it.
+proc clock_cell {inst_name} {
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc try_swap {inst_name step pin kind guard guard_margin} {
     global swaps
     set inst [db_inst $inst_name]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || [clock_cell $inst_name]} {
         return 0
     }
     set master [$inst getMaster]
@@ -300,6 +311,127 @@ foreach corner {slow fast} {
     }
     puts "slew at $corner: [llength $drivers] drivers over the limit, [expr {$swaps - $before}] swaps"
 }
+
+# ---- skew across the hierarchy
+# Flat timing holds the core clock's registers of the top and the tiles
+# within 100 ps. The tile's timing view gives one insertion delay, taken
+# with an ideal edge at clk, so the tile's own arrivals are timed on its
+# routed database for the slew at each tile's pin. Clock buffers above the
+# earliest and latest registers then take slower or faster variants until
+# the estimate is 10 ps inside the limit, which leaves room for sign-off's
+# own extraction.
+set hierarchy_window 90.0
+source flow/hayle_gemm/tile_clock.tcl
+set tile_table [tile_arrival_table]
+
+# Slow-corner arrival in ps of each core clock register of the top, by pin
+# name, and the earliest, mean and latest of each tile's registers.
+proc slow_arrival {pin} {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival core_clk slow]} {
+        return ""
+    }
+    return [expr {[dict get $arrival core_clk slow] * 1e12}]
+}
+
+proc hierarchy_arrivals {} {
+    global tile_table
+    set registers {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        if {[dict exists $corners slow]} {
+            dict set registers [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+        }
+    }
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "hayle_tile"} continue
+        set pin [get_pins [$inst getName]/clk]
+        set arrival [slow_arrival $pin]
+        dict set tiles [$inst getName]/clk [lmap offset [tile_offsets $tile_table $pin] {expr {$arrival + $offset}}]
+    }
+    return [list $registers $tiles]
+}
+
+# Spread, earliest and latest sink (a register's clock pin or a tile's),
+# and the mean over the top's registers.
+proc hierarchy_spread {arrivals} {
+    lassign $arrivals registers tiles
+    set low ""
+    set high ""
+    set sum 0.0
+    dict for {pin time} $registers {
+        set sum [expr {$sum + $time}]
+        if {$low eq "" || $time < [lindex $low 1]} { set low [list $pin $time] }
+        if {$high eq "" || $time > [lindex $high 1]} { set high [list $pin $time] }
+    }
+    dict for {pin window} $tiles {
+        lassign $window early mean late
+        if {$early < [lindex $low 1]} { set low [list $pin $early] }
+        if {$late > [lindex $high 1]} { set high [list $pin $late] }
+    }
+    set spread [expr {[lindex $high 1] - [lindex $low 1]}]
+    return [list $spread $low $high [expr {$sum / [dict size $registers]}]]
+}
+
+# Clock cells above a sink, nearest first, up to the root's buffers.
+proc clock_ancestors {pin_name} {
+    set cells {}
+    set pin [get_pins $pin_name]
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUF|ICG|INV)} $master]} break
+        lappend cells [get_full_name $cell]
+        set pin [get_pins -of_objects $cell -filter "direction==input && name != ENA && name != SE"]
+        if {[llength $pin] != 1} break
+    }
+    return $cells
+}
+
+proc balance_hierarchy {} {
+    global swaps hierarchy_window
+    set before $swaps
+    set stuck {}
+    lassign [hierarchy_spread [hierarchy_arrivals]] spread low high mean
+    puts [format "hierarchy skew: %.1f ps estimated, %s at %.1f to %s at %.1f" $spread {*}$low {*}$high]
+    while {$spread > $hierarchy_window && $swaps - $before < 100} {
+        # The side farther from the top's mean moves first.
+        set sides {}
+        foreach {side sink step} [list early $low -1 late $high 1] {
+            if {$side ni $stuck} {
+                lappend sides [list [expr {abs([lindex $sink 1] - $mean)}] $side $sink $step]
+            }
+        }
+        if {![llength $sides]} break
+        lassign [lindex [lsort -real -decreasing -index 0 $sides] 0] distance side sink step
+        set moved 0
+        foreach buffer [clock_ancestors [lindex $sink 0]] {
+            set inst [db_inst $buffer]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
+            set other [neighbour_variant $master $step]
+            if {$other eq ""} continue
+            replace_cell [get_cells $buffer] [$other getName]
+            set result [hierarchy_spread [hierarchy_arrivals]]
+            if {[lindex $result 0] < $spread - 0.5} {
+                incr swaps
+                puts [format "hierarchy skew: %s to %s, %.1f to %.1f ps" $buffer [$other getName] $spread [lindex $result 0]]
+                lassign $result spread low high mean
+                set moved 1
+                break
+            }
+            replace_cell [get_cells $buffer] [$master getName]
+        }
+        if {!$moved} {
+            lappend stuck $side
+        }
+    }
+    puts [format "hierarchy skew: %.1f ps estimated after %d swaps, %s at %.1f to %s at %.1f" \
+        $spread [expr {$swaps - $before}] {*}$low {*}$high]
+}
+balance_hierarchy
 
 # ---- port skew: clock leaves of the port registers
 # Sign-off holds the registers on port paths within 5% of the period of
