@@ -89,6 +89,11 @@ An input budget of 420 ps leaves the block 489.5 ps of the 937.5 ps cycle
 after the 28 ps uncertainty, and an output budget of 470 ps leaves it
 439.5 ps. Setup is timed at SS, 0.63 V, 100 C, and hold at SS and FF.
 
+The reset pins are asynchronous and have no budget against a clock. Inside
+the block each reaches its synchronizers within one core period (937.5 ps)
+of the pin, and every register through the test bypass within the 10 ns
+shift period, both counted from the pin without clock latency.
+
 5 Stream partners
 =================
 

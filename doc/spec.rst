@@ -409,8 +409,11 @@ east   AHB-Lite, ``irq``, scan and test ports, with     M4     291
 
 The core clock tree runs as a trunk along the spine from the west edge,
 with a tap to each tile's clock pin at the middle of its spine edge and to
-each SRAM column. It is balanced against the tiles' own insertion delay,
-which the tile's timing views carry. The SRAM clock pins are left off the
+each SRAM column. It is balanced against the mean arrival of each tile's
+registers behind its clock pin, timed on the routed tile for the slew that
+the top drives into the pin, because the insertion delay in the tile's
+timing views is taken with an ideal edge (10.8 ps short in flat timing
+of top-eco-9, run top-flat-5). The SRAM clock pins are left off the
 tree while it is built and then joined to the nearest leaf of the spine's
 register tree that no clock gate drives, so an SRAM is clocked with the
 registers around it instead of with the tiles. The fabric tree stays at the

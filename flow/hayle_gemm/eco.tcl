@@ -202,7 +202,10 @@ proc db_inst {name} {
 }
 
 # A cell whose output is a clock, such as a clock gate that ends a gating
-# check, moves every register below it.
+# check, moves every register below it. Such cells are held once the clock
+# has been balanced.
+set clock_cells_fixed 0
+
 proc clock_cell {inst_name} {
     foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"] {
         if {[sta::is_clock $pin]} {
@@ -215,7 +218,7 @@ proc clock_cell {inst_name} {
 proc try_swap {inst_name step pin kind guard guard_margin} {
     global swaps
     set inst [db_inst $inst_name]
-    if {$inst eq "NULL" || [clock_cell $inst_name]} {
+    if {$inst eq "NULL" || ($::clock_cells_fixed && [clock_cell $inst_name])} {
         return 0
     }
     set master [$inst getMaster]
@@ -373,7 +376,8 @@ proc hierarchy_spread {arrivals} {
     return [list $spread $low $high [expr {$sum / [dict size $registers]}]]
 }
 
-# Clock cells above a sink, nearest first, up to the root's buffers.
+# Clock buffers above a sink, nearest first, up to the root's. Clock gates
+# are passed over, since a slower gate would lose its gating check.
 proc clock_ancestors {pin_name} {
     set cells {}
     set pin [get_pins $pin_name]
@@ -383,7 +387,9 @@ proc clock_ancestors {pin_name} {
         set cell [get_cells -of_objects $driver]
         set master [get_property $cell ref_name]
         if {![regexp {^(BUF|ICG|INV)} $master]} break
-        lappend cells [get_full_name $cell]
+        if {![string match ICG* $master]} {
+            lappend cells [get_full_name $cell]
+        }
         set pin [get_pins -of_objects $cell -filter "direction==input && name != ENA && name != SE"]
         if {[llength $pin] != 1} break
     }
@@ -431,8 +437,6 @@ proc balance_hierarchy {} {
     puts [format "hierarchy skew: %.1f ps estimated after %d swaps, %s at %.1f to %s at %.1f" \
         $spread [expr {$swaps - $before}] {*}$low {*}$high]
 }
-balance_hierarchy
-
 # ---- port skew: clock leaves of the port registers
 # Sign-off holds the registers on port paths within 5% of the period of
 # the clock's mean arrival at every corner. The late ones share a few leaf
@@ -542,50 +546,71 @@ proc balance_port_registers {} {
     }
     puts "port skew: [dict size $leaves] clock leaves of port registers, [expr {$swaps - $before}] swaps"
 }
-balance_port_registers
-set slew_swaps $swaps
 
 # ---- hold: slower cells on the short paths
-set hold_swaps 0
-foreach corner {fast slow} {
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set ends [endpoints min $corner $hold_margin]
-        set before $swaps
-        foreach pin $ends {
-            foreach inst [path_cells min $corner $pin] {
-                while {[try_swap $inst -1 $pin min max $setup_margin]} {}
-                if {[get_property [timing_object $pin] slack_min] >= $hold_margin} break
+proc repair_hold {} {
+    global swaps hold_margin setup_margin
+    foreach corner {fast slow} {
+        for {set pass 0} {$pass < 3} {incr pass} {
+            set ends [endpoints min $corner $hold_margin]
+            set before $swaps
+            foreach pin $ends {
+                foreach inst [path_cells min $corner $pin] {
+                    while {[try_swap $inst -1 $pin min max $setup_margin]} {}
+                    if {[get_property [timing_object $pin] slack_min] >= $hold_margin} break
+                }
             }
+            puts "hold at $corner, pass $pass: [llength $ends] endpoints under $hold_margin ps, [expr {$swaps - $before}] swaps"
+            if {$swaps == $before} break
         }
-        puts "hold at $corner, pass $pass: [llength $ends] endpoints under $hold_margin ps, [expr {$swaps - $before}] swaps"
-        if {$swaps == $before} break
     }
 }
-set hold_swaps [expr {$swaps - $slew_swaps}]
 
 # ---- setup: faster cells on the long paths, within the SLVT share
-lassign [slvt_share] slvt total
-for {set pass 0} {$pass < 3} {incr pass} {
-    set ends [endpoints max slow $setup_margin]
-    set before $swaps
-    foreach pin $ends {
-        foreach inst [path_cells max slow $pin] {
-            if {$slvt >= $slvt_limit * $total} break
-            set db [db_inst $inst]
-            if {$db eq "NULL"} continue
-            set count_before [string match *_ASAP7_75t_SL [[$db getMaster] getName]]
-            while {[try_swap $inst 1 $pin max min $hold_margin]} {}
-            set now [[$db getMaster] getName]
-            if {!$count_before && [string match *_ASAP7_75t_SL $now]} {
-                incr slvt
+proc repair_setup {} {
+    global swaps hold_margin setup_margin slvt_limit
+    lassign [slvt_share] slvt total
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set ends [endpoints max slow $setup_margin]
+        set before $swaps
+        foreach pin $ends {
+            foreach inst [path_cells max slow $pin] {
+                if {$slvt >= $slvt_limit * $total} break
+                set db [db_inst $inst]
+                if {$db eq "NULL"} continue
+                set count_before [string match *_ASAP7_75t_SL [[$db getMaster] getName]]
+                while {[try_swap $inst 1 $pin max min $hold_margin]} {}
+                set now [[$db getMaster] getName]
+                if {!$count_before && [string match *_ASAP7_75t_SL $now]} {
+                    incr slvt
+                }
+                if {[get_property [timing_object $pin] slack_max] >= $setup_margin} break
             }
-            if {[get_property [timing_object $pin] slack_max] >= $setup_margin} break
         }
+        puts "setup at slow, pass $pass: [llength $ends] endpoints under $setup_margin ps, [expr {$swaps - $before}] swaps"
+        if {$swaps == $before} break
     }
-    puts "setup at slow, pass $pass: [llength $ends] endpoints under $setup_margin ps, [expr {$swaps - $before}] swaps"
-    if {$swaps == $before} break
+    puts [format "SLVT %.1f%% of %d cells" [expr {100.0 * $slvt / $total}] $total]
 }
-puts "$slew_swaps slew and port-skew swaps, [expr {$swaps - $hold_swaps - $slew_swaps}] setup swaps and $hold_swaps hold swaps, SLVT [format %.1f [expr {100.0 * $slvt / $total}]]% of $total cells"
+
+# ---- order of the passes
+# A clock gate that ends a gating check may take a faster variant in the
+# first round, which brings its registers earlier. The clock is balanced
+# after that round, and the second round repairs what balancing cost
+# without moving the clock again.
+set before $swaps
+repair_hold
+repair_setup
+puts "first round: [expr {$swaps - $before}] swaps"
+
+balance_hierarchy
+balance_port_registers
+
+set clock_cells_fixed 1
+set before $swaps
+repair_hold
+repair_setup
+puts "second round: [expr {$swaps - $before}] swaps, $swaps in all"
 
 # ============================================================================
 # Hand-off files
