@@ -13,33 +13,34 @@ SS, 0.63 V, 100 C.
 ![Routed tile with its decaps after its ECO (run tile-signoff-5), 78.6 x 86.4 um, metals M3 to M6 from its GDS](runs/tile-signoff-5.png)
 
 The design is not signed off. Both levels of the current RTL are laid
-out to GDS. The tile's sign-off run at commit 9ff1694 ends SIGNOFF PASS
-(run tile-signoff-14). The top's run at ee02177, which changes only the
-pending list, on its ECO database top-eco-9 (run top-signoff-7) passes 24 checks, electrical, clocks, DRC, IR drop
-and power included, and leaves five open, each listed in
-`signoff/pending`:
+out to GDS. Sign-off ran at both levels on commit 6e9eb5f. The tile's run
+ends SIGNOFF PASS (run tile-signoff-17). The top's run on its ECO database
+top-eco-10 (run top-signoff-9) passes 23 checks, clocks, DRC, IR drop and
+power included, and leaves six open, each listed in `signoff/pending`:
 
-- Setup and recovery from the `core_rst_n` pin miss by up to 133.9 ps at
-  SS. The SDC counts the pin's one-period bound from the core clock's mean
-  arrival. The fix is in the SDC and takes a new layout.
-- Two router shorts to VSS on M3 fail LVS. With two M3 spacing and eight
-  M4 spacing violations, they leave 12 routing violations.
+- Setup misses by 19.3 ps at SS at 15 gating checks of the ingest queues'
+  clock gates, on wire-bound paths whose cells are all SLVT.
+- Hold misses by 5.7 ps at FF on the input path from `m_res_tready`,
+  whose cells are already the slowest variant.
+- Slew exceeds 320 ps at up to 82 pins on the outlier queue's select nets.
+- One router short to VSS on M3 fails LVS, and the router left 17
+  violations.
 - The top has 55,239 cells, buffers and ties aside, against 48,000.
-- The mutants bar misses at 24 of 30 against 26. Mutant 16 is shown
-  equivalent by the project's own proof (`make mutant-proof`), so the bar
-  stands at 25.
+- Mutants: 24 of 30 are caught against 26, and 25 with mutant 16 under
+  the project's own proof (`make mutant-proof`).
 
-Flat timing of the same database misses setup by 15.1 ps at SS on port
-paths, besides the reset pin, and hold by 1.5 ps at FF on one path into a
-tile. It also misses skew across the hierarchy, at 114.0 ps against
-100 ps (run top-flat-5).
+The first three need buffers, and each buffer ECO of the top costs a
+detailed route of over an hour, which was not tried. Flat timing of the
+same database (run top-flat-6) meets skew across the hierarchy (86.5 ps
+at SS), the reset pins and every stream port path, and misses the same
+setup paths and hold by 0.7 ps at FF.
 
 RTL freeze was declared at commit 5704bdf. The control unit changed after
 it at commit c128d90, for three faults of resets meeting the exchanges
 between the clocks (design review rows D2, D3 and D7), found in
 simulation at the ports.
 
-![Routed top after its ECO (run top-eco-9), 320 x 280 um, metals M3 to M9 from its GDS](runs/top-eco-9.png)
+![Routed top after its ECO (run top-eco-10), 320 x 280 um, metals M3 to M9 from its GDS](runs/top-eco-10.png)
 
 ## Targets and results
 
@@ -55,11 +56,11 @@ otherwise.
 | Tile netlist simulation (every bench run) | every run passes | 24 of 24 | tile-signoff-5 |
 | Testbench on RTL | every run passes | 16 of 16 | top-bench-5 |
 | Line and branch coverage | at least 90% | 99.7%, 98.5% | top-bench-5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 24 of 30, 25 with mutant 16 under the own proof (miss); tile 27 of 30, 18 of 20 | top-signoff-7, mut-proof-1, tile-signoff-14 |
-| Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-flat-5 |
-| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, after its ECO | tile-signoff-5, top-flat-5 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 24 of 30, 25 with mutant 16 under the own proof (miss); tile 27 of 30, 18 of 20 | top-signoff-9, mut-proof-1, tile-signoff-17 |
+| Four-state simulation after reset | no control output unknown | every one known for 600 core cycles | top-flat-6 |
+| Scan shift through every chain | every chain flushes | tile 10 of 10, longest 441; top 116 of 116, longest 441, after its ECO | tile-signoff-5, top-flat-6 |
 | Tile cells | at most 46,000 | 27,811 after synthesis, 30,262 routed | tile-signoff-5 |
-| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 61,278 after synthesis, 55,239 routed, buffers and ties aside (miss) | top-signoff-7 |
+| Top cells, tiles aside | at most 32,000 (48,000 after synthesis) | 61,278 after synthesis, 55,239 routed, buffers and ties aside (miss) | top-signoff-9 |
 | Tile setup and hold, SS and FF, routed | no violation | setup +20.1 ps at SS, hold +3.4 ps at FF | tile-signoff-5 |
 | Tile clock skew | at most 80 ps | 31.5 ps at SS, 28.2 ps at FF | tile-signoff-5 |
 | Tile clock-pin slew (TT) | at most 60 ps | 23.0 ps | tile-signoff-3 |
@@ -70,17 +71,17 @@ otherwise.
 | Tile outline and utilization | near square at 56% | 78.6 x 86.4 um (1.099), 62.8% routed | tile-signoff-5 |
 | Channel between tiles | at most 12 um | 1.4 um | tile-place-1 |
 | Die height | odd multiple of 40 um | 280 um | top-place-3 |
-| SLVT share | at most 25% of cells | tile 17.2% routed, top 16.2% after its ECO | tile-signoff-5, top-flat-5 |
+| SLVT share | at most 25% of cells | tile 17.2% routed, top 16.4% after its ECO | tile-signoff-5, top-flat-6 |
 | Scan chains | at most 500 flip-flops | tile 441, top 433 at most | tile-place-1, top-place-3 |
-| Top setup (SS) and hold (FF) at global route, after repair | no violation | setup -23.7 ps, hold +13.0 ps, 0 overflow (miss) | top-grt-8 |
-| Top setup at SS, routed before its ECO | no violation | -40.1 ps, TNS -689.1 ps, hold +21.9 ps, 13 router violations (miss) | top-route-15 |
-| Top sign-off after its ECO | every check passes | 24 pass, electrical, clocks, DRC and IR included; slack (reset pin), LVS (2 shorts), routing (12 violations), size and mutants open (miss) | top-signoff-7 |
-| Both levels signed off on one commit | SIGNOFF PASS at each | tile SIGNOFF PASS at 9ff1694, top SIGNOFF OPEN at ee02177, commits that differ only in the pending list (miss) | tile-signoff-14, top-signoff-7 |
-| Top static IR drop at virus power | at most 1.8% | VDD 1.58%, VSS 1.55%, over the workload's virus window (estimate, with the macros' power as stated) | top-signoff-7 |
-| Top virus power | - | 166.2 mW over the workload's virus window, 139.4 mW of it in the tiles and SRAMs as their views and settings state (estimate) | top-signoff-7 |
-| Skew across the hierarchy | at most 100 ps | 114.0 ps at SS (miss) | top-flat-5 |
-| Top timing after its ECO | no violation | sign-off: setup -128.7 ps and recovery -133.9 ps at SS from `core_rst_n` only, every other path met, hold met at every corner; flat timing of the same database: setup -15.1 ps at SS on the port path from `s_param_tdata[110]`, besides the reset pin (miss) | top-signoff-7, top-flat-5 |
-| Top hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make top` from the ECO database | top-eco-9 |
+| Top setup (SS) and hold (FF) at global route, after repair | no violation | setup -101.2 ps, 0 overflow (miss) | top-route-16 |
+| Top setup at SS, routed before its ECO | no violation | -95.5 ps, TNS -10,128 ps, hold -13.4 ps at FF, 17 router violations (miss) | top-route-16 |
+| Top sign-off after its ECO | every check passes | 23 pass, clocks, DRC and IR included; slack, electrical (slew), LVS (1 short), routing (17 violations), size and mutants open (miss) | top-signoff-9 |
+| Both levels signed off on one commit | SIGNOFF PASS at each | at 6e9eb5f: tile SIGNOFF PASS, top SIGNOFF OPEN (miss) | tile-signoff-17, top-signoff-9 |
+| Top static IR drop at virus power | at most 1.8% | VDD 1.76%, VSS 1.19%, over the workload's virus window (estimate, with the macros' power as stated) | top-signoff-9 |
+| Top virus power | - | 166.1 mW over the workload's virus window, 139.4 mW of it in the tiles and SRAMs as their views and settings state (estimate) | top-signoff-9 |
+| Skew across the hierarchy | at most 100 ps | 86.5 ps at SS, 77.4 ps at FF | top-flat-6 |
+| Top timing after its ECO | no violation | sign-off: setup -19.3 ps at SS at 15 gating checks, hold -5.7 ps at FF on the `m_res_tready` path, reset pins +512.1 ps; flat timing of the same database: setup -19.3 ps at SS on the same paths, hold -0.7 ps at FF, stream ports met (miss) | top-signoff-9, top-flat-6 |
+| Top hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make top` from the ECO database | top-eco-10 |
 
 Every miss is listed in `signoff/pending`, and the checks that have not run
 are listed in the last section of `runs/README.rst`.
@@ -103,7 +104,7 @@ are listed in the last section of `runs/README.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Icarus Verilog, SBY with ABC (for `make mutant-proof`) and
+OpenSTA's `sta`, Verilator, Icarus Verilog, SBY with ABC (for `make mutant-proof`) and
 KLayout with its Python module (for the layout pictures, with
 `PYTHON_EXE` or the system `klayout`). Only the
 ASAP7 platform as installed is used.
@@ -140,7 +141,7 @@ The sign-off command does not limit clock-path slew through the SDC here
 (no `set_max_transition -clock_path`), so no clock-slew script of the
 project's own is needed. Flat timing across the hierarchy
 (`scripts/flat_timing.tcl`) reads the final netlists and parasitics of both
-levels' sign-off runs (last run: top-flat-5, on the top's ECO database).
+levels' sign-off runs (last run: top-flat-6, on the top's ECO database).
 
 `build/` holds every result and may be a link to a cache folder. A stage is
 redone when the content of one of its inputs changes. Stages run pinned to
